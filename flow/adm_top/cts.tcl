@@ -244,6 +244,7 @@ while {$delay_buffers < 20} {
 # The port budgets now count from a top register near the mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+free_scan_enable
 estimate_parasitics -placement
 lassign [port_path_slack] setup hold
 puts [format "port paths: setup %.1f ps, hold %.1f ps, %d delay buffers" $setup $hold $delay_buffers]

@@ -21,9 +21,18 @@ set reset_net [[[$block findInst u_slice_0] findITerm rst_n] getNet]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$reset_net getName]] \
     -load_pins [get_pins u_slice_*/rst_n] -buffer_name slice_reset_buffer -net_name slice_reset
 
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 # GLOBAL PLACEMENT
 # Not timing driven: without a Liberty view of the slice every top path ends at a black box.
 global_placement -skip_io -density 0.60 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# The functional SDC holds scan_en at 0. It is freed before repair, so that the enable gets its
+# buffer tree over the 1,547 SE pins and the shift paths are timed from here on.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+unset_case_analysis [get_ports scan_en]
 
 # REPAIR
 # The configuration and pool buses run the length of the spine to all eight slices, so their
