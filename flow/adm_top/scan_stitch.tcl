@@ -133,7 +133,9 @@ proc output_net {inst} {
 }
 
 # Drive a scan output from a new net: through the port's own buffer where it has one. The RTL ties
-# scan_out[8] low, and the tie goes once nothing else uses it.
+# scan_out[8] low, and the tie goes once nothing else uses it. Synthesis shares that tie with other
+# logic and names the net after the port, so a tie that stays is renamed. Otherwise the netlist
+# would drive scan_out[8] from the tie as well as from the chain.
 proc drive_output {block name net} {
     set bterm [$block findBTerm $name]
     set port_net [$bterm getNet]
@@ -162,6 +164,8 @@ proc drive_output {block name net} {
         if {[llength $users] == 1 && [string match TIE* [[[[lindex $users 0] getInst] getMaster] getName]]} {
             odb::dbInst_destroy [[lindex $users 0] getInst]
             odb::dbNet_destroy $tied
+        } elseif {[$tied getName] eq $name} {
+            $tied rename "[string map {[ _ ] _} $name]_tie"
         }
     }
 }
@@ -252,3 +256,11 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "scan: port buffers added after the stitch: $bare"
+
+# A net that carries a port's name must be that port's net, or the netlist aliases the two.
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && [$net getId] != [[$bterm getNet] getId]} {
+        error "net [$net getName] is not the net of the port of that name"
+    }
+}
