@@ -26,7 +26,7 @@ gds = "build/adm_top/final/6_final.gds"
 name = "adm_slice"
 lef = "build/adm_slice/final/adm_slice.lef"
 gds = "build/adm_slice/final/6_final.gds"
-lib = { slow = "build/adm_slice/final/adm_slice_slow.lib", fast = "build/adm_slice/final/adm_slice_fast.lib" }
+lib = { slow = "build/adm_slice/final/adm_slice_slow.lib", typical = "build/adm_slice/final/adm_slice_typical.lib", fast = "build/adm_slice/final/adm_slice_fast.lib" }
 
 [power]
 # Five points along the M9 strap under each 16 um bump, as flow/adm_top/pdn.tcl writes them:

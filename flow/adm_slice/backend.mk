@@ -83,15 +83,20 @@ $(SLICE)/final/adm_slice_fast.lib: $(SLICE)/final/6_final.odb flow/adm_slice/vie
 	$(STAGE_ENV) CORNERS=fast SPEF=$(SLICE)/final/6_final.spef INPUT=$< OUTPUT=$@ \
 		$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/views.tcl 2>&1 | tee $(basename $@).log
 
+$(SLICE)/final/adm_slice_typical.lib: $(SLICE)/final/6_final.odb flow/adm_slice/views.tcl
+	$(STAGE_ENV) CORNERS=typical SPEF=$(SLICE)/final/6_final.spef INPUT=$< OUTPUT=$@ \
+		$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/views.tcl 2>&1 | tee $(basename $@).log
+
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty of each corner, netlist, SPEF and the SDC of each mode, under one folder.
 HANDOFF := $(SLICE)/handoff
-views: $(SLICE)/final/adm_slice_slow.lib $(SLICE)/final/adm_slice_fast.lib $(SLICE)/final/6_final.gds
+SLICE_VIEW_LIBS := $(foreach corner,slow typical fast,$(SLICE)/final/adm_slice_$(corner).lib)
+views: $(SLICE_VIEW_LIBS) $(SLICE)/final/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $(SLICE)/final/6_final.gds $(HANDOFF)/adm_slice.gds
 	cp $(SLICE)/final/6_final.v $(HANDOFF)/adm_slice.v
 	cp $(SLICE)/final/6_final.spef $(HANDOFF)/adm_slice.spef
-	cp $(SLICE)/final/adm_slice.lef $(SLICE)/final/adm_slice_slow.lib $(SLICE)/final/adm_slice_fast.lib $(HANDOFF)/
+	cp $(SLICE)/final/adm_slice.lef $(SLICE_VIEW_LIBS) $(HANDOFF)/
 	cp constraints/adm_slice.func.sdc constraints/adm_slice.shift.sdc $(HANDOFF)/
 
 backend: finish gds views

@@ -6,6 +6,7 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
     error "views are written one corner a session, not for $corner"
 }
+dict set corner_tags typical TT
 
 # The timing model counts the clock port's driving cell into every arc, so the views are written
 # from the SDC without set_driving_cell.
