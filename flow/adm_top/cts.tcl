@@ -91,6 +91,8 @@ set spine_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin
 set centre_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2.0}]
 
 # A chain of buffers from a net through the given points; returns the last buffer's output net.
+# A buffer must not share its output net's name, because a SPEF reader then takes the net's inner
+# nodes (NET:INDEX) for pins of the buffer and drops their parasitics.
 proc add_clock_chain {name master input points} {
     set block [ord::get_db_block]
     set net $input
@@ -98,7 +100,7 @@ proc add_clock_chain {name master input points} {
     foreach point $points {
         set output [odb::dbNet_create $block ${name}_$index]
         $output setSigType CLOCK
-        add_clock_buffer ${name}_$index $master {*}$point $net $output
+        add_clock_buffer ${name}_buffer_$index $master {*}$point $net $output
         set net $output
         incr index
     }
@@ -203,7 +205,7 @@ proc add_delay_buffer {index} {
         $iterm disconnect
         $iterm connect $delay_net
     }
-    set buffer [add_clock_buffer clk_register_delay_$index BUFx4_ASAP7_75t_L \
+    set buffer [add_clock_buffer clk_register_delay_buffer_$index BUFx4_ASAP7_75t_L \
         [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] $feed $delay_net]
     set register_roots [list [$buffer findITerm A]]
     estimate_parasitics -placement
@@ -211,7 +213,7 @@ proc add_delay_buffer {index} {
 
 proc remove_delay_buffer {index previous_roots} {
     global register_roots block
-    set buffer [$block findInst clk_register_delay_$index]
+    set buffer [$block findInst clk_register_delay_buffer_$index]
     set feed [[$buffer findITerm A] getNet]
     set delay_net [[$buffer findITerm Y] getNet]
     foreach iterm $previous_roots {

@@ -3,23 +3,35 @@ load_backend_stage
 set final [file rootname $::env(OUTPUT)]
 
 # FILL
-# Decap first, then plain fillers for the gaps; LVT masters like the rest of the top.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
+# The rows were filled ahead of detailed routing. A second filler_placement laid 2.7 million
+# fillers over the decap cells already there.
 check_placement -verbose
+global_connect
 
 # DATABASE, DEF AND NETLIST
 # Written ahead of extraction, which drops the router's patches. The netlist leaves out the cells
 # that have no timing view.
 write_db $::env(OUTPUT)
 write_def $final.def
-write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $final.v
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $final.v
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners. It is read for each
+# corner, since read once it leaves the fast corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $final.spef
+}
 
 # REPORTS
 report_clock_arrival "extracted"
