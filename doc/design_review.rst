@@ -160,9 +160,8 @@ Later changes
 -------------
 
 Several fixes above were reworked after the first RTL and placements, and those changes then went
-through a second review of the same kind: a reviewer with no part in the plan, given only the
-requirements, the plan and the specification, worked cases through the changed rules and the
-measured slice size. Its findings follow the list of changes.
+through a second review of the same kind. Cases were worked through the changed rules and the
+measured slice size from the requirements, the plan and the specification alone. Its findings follow the list of changes.
 
 - The owner's 16-entry coalescer became a four-entry update queue per lane in front of an 8-entry
   coalescer (2128ed3), after the first slice synthesis stalled on the owner (``slice-synth-2325``).
@@ -256,8 +255,8 @@ Second review
 Third review
 ------------
 
-A further review of the plan and the requirements, by a reviewer with no part in either, worked
-five cases through the rules by hand. Each held for the plan as written.
+A further review of the plan and the requirements worked five cases through the rules step by
+step. Each held for the plan as written.
 
 .. list-table::
    :header-rows: 1
