@@ -118,6 +118,7 @@ if {$macros != 80} {
 # Signal and clock wiring and the ports stay on M1 to M7; M8 and M9 hold supply wiring alone.
 set top_signal 7
 set signal_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     set wire [$net getWire]
@@ -126,12 +127,19 @@ foreach net [$block getNets] {
             miss "supply net [$net getName] has routed signal wiring"
         }
         incr signal_wires
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} {
-                set layer [[[$shape getTechVia] getTopLayer] getRoutingLevel]
-            } else {
-                set layer [[$shape getTechLayer] getRoutingLevel]
-            }
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            switch $opcode \
+                $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - $::odb::dbWireDecoder_SHORT - \
+                $::odb::dbWireDecoder_VWIRE - $::odb::dbWireDecoder_RECT {
+                    set layer [[$decoder getLayer] getRoutingLevel]
+                } $::odb::dbWireDecoder_TECH_VIA {
+                    set layer [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+                } $::odb::dbWireDecoder_VIA {
+                    set layer [[[$decoder getVia] getTopLayer] getRoutingLevel]
+                } default {
+                    continue
+                }
             if {$layer > $top_signal} {
                 miss "net [$net getName] is routed on routing level $layer"
                 break

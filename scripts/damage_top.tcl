@@ -1,4 +1,4 @@
-# Usage: DATABASE=... DAMAGE=channel|layer|slvt|macros DAMAGED=out.odb openroad -exit -no_init scripts/damage_top.tcl
+# Usage: DATABASE=... DAMAGE=channel|layer|wire|slvt|macros DAMAGED=out.odb openroad -exit -no_init scripts/damage_top.tcl
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -20,6 +20,19 @@ switch $::env(DAMAGE) {
         set layer [[$db getTech] findLayer M8]
         set swire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $swire $layer 10000 20000 30000 20080 STRIPE
+    }
+    wire {
+        # A routed signal net is drawn again as one path on M8.
+        set net [[$block findBTerm rst_n] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [[$db getTech] findLayer M8] ROUTED
+        $encoder addPoint 10000 20000
+        $encoder addPoint 30000 20000
+        $encoder end
     }
     slvt {
         # Every LVT cell but the taps becomes its SLVT twin.

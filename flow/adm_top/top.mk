@@ -193,7 +193,7 @@ top-check:
 # Each check must fail on its own fault.
 top-test-checks:
 	mkdir -p $(TOP)/test
-	for damage in channel layer slvt macros; do \
+	for damage in channel layer wire slvt macros; do \
 		DATABASE=$(TOP_CHECK_DB) DAMAGE=$$damage DAMAGED=$(TOP)/test/damaged_$$damage.odb \
 			$(OPENROAD) -exit -no_init -threads 1 scripts/damage_top.tcl > $(TOP)/test/damaged_$$damage.log 2>&1 || exit 1; \
 		! DATABASE=$(TOP)/test/damaged_$$damage.odb SLICE_DB=$(SLICE_CHECK_DB) \
