@@ -173,7 +173,7 @@ include flow/adm_slice/backend.mk
 # Both levels from a clean checkout to GDS, the sign-off command at each level, and the own checks
 # of the targets that the command does not measure. It takes hours and stays out of CI. A failing
 # own check is reported and the rest still run, so that one run shows every miss.
-OWN_CHECKS := check-clock-tree check-vt-share check-layers check-scan-shift check-withdrawn top-check top-flat-timing
+OWN_CHECKS := check-clock-tree check-vt-share check-layers check-scan-shift top-check-scan-shift check-withdrawn top-check top-flat-timing
 .PHONY: signoff
 signoff: place backend views top-finish top-gds
 	status=0; \

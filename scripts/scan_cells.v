@@ -1,11 +1,18 @@
-// Scan flops and clock gates of ASAP7 for the shift simulation.
+// Scan flops, clock gates and reset flops of ASAP7 for the shift simulation.
 `timescale 1ns / 1ps
 
 // QN changes 1 ps after the edge, so that no flop sees its neighbour's new value through the
-// zero-delay clock tree.
+// zero-delay clock tree. Verilator orders the tree ahead of the flops by itself, and with the delay
+// it had not finished building the top model after 18 minutes, against 6 without it.
+`ifdef VERILATOR
+`define CLOCK_TO_Q
+`else
+`define CLOCK_TO_Q #0.001
+`endif
+
 `define SCAN_FLOP(name) \
 module name (input CLK, input D, input SE, input SI, output reg QN); \
-    always @(posedge CLK) QN <= #0.001 ~(SE ? SI : D); \
+    always @(posedge CLK) QN <= `CLOCK_TO_Q ~(SE ? SI : D); \
 endmodule
 
 `define CLOCK_GATE(name) \
@@ -37,3 +44,16 @@ endmodule
 `CLOCK_GATE(ICGx1_ASAP7_75t_SL)
 `CLOCK_GATE(ICGx2_ASAP7_75t_SL)
 `CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+
+// Reset synchronizer flops of the top, outside scan. RESETN low sets QN, SETN low clears it.
+`define RESET_FLOP(name) \
+module name (input CLK, input D, input RESETN, input SETN, output reg QN); \
+    always @(posedge CLK or negedge RESETN or negedge SETN) \
+        if (!RESETN) QN <= `CLOCK_TO_Q 1'b1; \
+        else if (!SETN) QN <= `CLOCK_TO_Q 1'b0; \
+        else QN <= `CLOCK_TO_Q ~D; \
+endmodule
+
+`RESET_FLOP(DFFASRHQNx1_ASAP7_75t_L)
+`RESET_FLOP(DFFASRHQNx1_ASAP7_75t_R)
+`RESET_FLOP(DFFASRHQNx1_ASAP7_75t_SL)

@@ -201,6 +201,28 @@ top-test-checks:
 		grep MISS $(TOP)/test/check_$$damage.log | head -3; \
 	done
 
+# SCAN SHIFT
+# The top writes its netlist at finish only. Before that, the latest stage's database is written out
+# here, and the bench reads it with the slice's final netlist.
+TOP_SCAN_NETLIST ?= $(if $(wildcard $(TOP)/final/6_final.v),$(TOP)/final/6_final.v,$(TOP)/scan_shift/adm_top.v)
+
+# The database is no prerequisite, so that the check never starts a flow stage.
+$(TOP)/scan_shift/adm_top.v: FORCE
+	@test -s "$(TOP_CHECK_DB)" || { echo "no top database to write a netlist from"; exit 1; }
+	mkdir -p $(@D)
+	DATABASE=$(TOP_CHECK_DB) OUTPUT=$@ $(OPENROAD) -exit -no_init -threads 1 scripts/write_netlist.tcl
+
+.PHONY: top-check-scan-shift top-check-scan-shift-cut
+top-check-scan-shift: $(TOP_SCAN_NETLIST)
+	SCAN_SHIFT_THREADS=$(TOP_THREADS) scripts/scan_shift_top.sh $< $(SLICE_FINAL_NETLIST) $(TOP)/scan_shift
+
+# Must fail: the first top scan flop's SI is tied low, which cuts its chain.
+top-check-scan-shift-cut: $(TOP_SCAN_NETLIST)
+	mkdir -p $(TOP)/test
+	awk '!cut && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); cut = 1 } { print }' $< > $(TOP)/test/scan_cut.v
+	! SCAN_SHIFT_THREADS=$(TOP_THREADS) scripts/scan_shift_top.sh $(TOP)/test/scan_cut.v $(SLICE_FINAL_NETLIST) $(TOP)/test/scan_shift
+	grep '^MISS' $(TOP)/test/scan_shift/scan_shift_top.log
+
 # FLAT TIMING
 # Both levels' final netlists and parasitics in one timer, each mode and corner in a session of its own.
 SLICE_FINAL_NETLIST ?= $(SLICE)/final/6_final.v
