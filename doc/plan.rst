@@ -394,7 +394,9 @@ Scan flops are swapped in by an odb script after synthesis and stitched by locat
 - No chain ends on a synchronizer's first stage.
 
 In ``slice-place-dfa83bf`` the slice's 6,626 scan flops form eight chains of 828 or 829 flops.
-The top's chain lengths are pending its synthesis.
+In ``top-scan-2e386bf`` the top's 1,547 scan flops give each of chains 0 to 7 a band of 135 ahead
+of ``u_slice_0`` and chain 8 all 467 ``mgmt_clk`` flops. The four flops of the two reset
+synchronizers have an asynchronous reset and stay out of scan.
 
 Power
 -----
@@ -437,8 +439,8 @@ slice routed setup at SS           met               -37.9 ps            ``slice
 slice clock insertion              280 ps            289.5 ps            ``slice-backend-f4f227e``
 slice IR drop                      1%                0.77% (met)         ``slice-backend-f4f227e``
 slice DRC, LVS                     clean             clean (d85bc76)     ``slice-backend-f4f227e``
-top setup at global route          met               +0.2 ps (met)       ``top-backend-e94d0a2``
-top clock insertion                240 ps            265 to 266 ps       ``top-backend-e94d0a2``
+top setup at global route          met               +0.5 ps (met)       ``top-scan-2e386bf``
+top clock insertion                240 ps            264 to 271 ps       ``top-scan-2e386bf``
 top IR drop, DRC, LVS              clean             not run
 full sign-off                      pass              slice OPEN, no top
 =================================  ================  ==================  ==============================
@@ -447,5 +449,6 @@ The routed slice misses setup on the owner's counter update: a group register or
 through the admission test and the group's sum, to a counter bank's write data, about 26 stages.
 Write clocks one tree level later and Vt swaps on the routed database took it from -106 ps to
 -37.9 ps, and the rest needs fewer stages in the RTL. With the routed slice's views the top meets
-setup and hold at global route (``top-backend-e94d0a2``). Its trunk to the slice clock pins is 25
-ps over budget, since the pins lie 538 um from the port on the measured die.
+setup and hold at global route, also with its own flops in scan (``top-scan-2e386bf``). Its trunk
+to the slice clock pins is 24 to 31 ps over budget, since the pins lie 538 um from the port on the
+measured die.

@@ -359,6 +359,17 @@ table.
      - 15,243 after the first iteration
      - die 931.8 x 313.2 um
      - 27,953
+   * - `top-scan-2e386bf <top-scan-2e386bf.rst>`_
+     - e94d0a2, flow of 2e386bf
+     - ``adm_top``
+     - global route with the top's flops in scan, and a shift through its nine chains
+     - +0.5 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - not run
+     - die 931.8 x 313.2 um
+     - 28,253
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.

@@ -262,7 +262,7 @@ sources.VSS = [
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after placement; the RTL ties scan_out[8] low and leaves scan_in[8] open"
+reason = "the top's flops are swapped to scan flops before global placement and stitched by location after it, ahead of the slices on chains 0 to 7 and as chain 8 on mgmt_clk; the RTL ties scan_out[8] low and leaves scan_in[8] open"
 
 [[crossing]]
 scheme = "reset"

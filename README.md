@@ -21,7 +21,7 @@ slice's views. Its detailed routing, GDS and whole sign-off run are not done.
 
 Each figure names its run; runs/runs.rst lists the runs with their commits. The slice figures come
 from the whole sign-off runs of the routed slice (`slice-backend-f4f227e`, flow of d85bc76, RTL
-unchanged since b17c10f), the top figures from `top-backend-e94d0a2`, and the bench, mutant and
+unchanged since b17c10f), the top figures from `top-scan-2e386bf`, and the bench, mutant and
 coverage figures from `mutants-coverage` (bench of bb361d5).
 
 | target | specification | measured | status |
@@ -32,13 +32,13 @@ coverage figures from `mutants-coverage` (bench of bb361d5).
 | core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | WNS -36.4 ps, TNS -0.43 ns after placement | met |
 | core clock, slice routed | 800 MHz, setup and hold at SS and FF | setup -37.9 ps at SS on 152 endpoints (TNS -1.51 ns), outputs -4.1 ps; hold met at SS and FF (sign-off) | open |
 | slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and slew open | open |
-| core clock, top | same | setup +0.2 ps, hold +11.4 ps at global route with the routed slice's views | open (not routed) |
+| core clock, top | same | setup +0.5 ps, hold +10.1 ps at global route with the routed slice's views, the top's flops in scan | open (not routed) |
 | slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 64,679 synthesized, 71,610 routed | open (planned size corrected in doc/plan.rst) |
-| top cells | planned 16,000, limit 32,000 | 27,953 at global route | met |
+| top cells | planned 16,000, limit 32,000 | 28,253 at global route | met |
 | slice outline | 2:1 at 52% utilization | 220.32 x 110.16 um, 51.8% placed, 54.7% routed | met |
 | top outline | two rows of four slices, channels at most 12 um | 931.8 x 313.2 um, 9.94 um channels | met (die larger than the planned 700 x 250 um) |
-| SLVT share | at most 25% of cells | slice 20.7% routed; top 13.3% at global route | met |
-| clock insertion | at most 595 ps through the hierarchy; 280 ps slice, 240 ps top | slice 289.5 ps at SS; top 265.7 ps to the slice pins at global route | open (both budgets missed, no flat measure) |
+| SLVT share | at most 25% of cells | slice 20.7% routed; top 13.1% at global route | met |
+| clock insertion | at most 595 ps through the hierarchy; 280 ps slice, 240 ps top | slice 289.5 ps at SS; top 263.9 to 271.1 ps to the slice pins at global route | open (both budgets missed, no flat measure) |
 | skew | at most 100 ps over the chip | slice 53.3 ps at SS, 44.0 ps at FF | open (no flat measure) |
 | static IR drop | 1% slice, 2% top | slice 0.77% (sign-off) | open at the top |
 | routing layers | slice M1-M6, top M1-M7 | slice M1 to M6 (scripts/check_layers.tcl) | open at the top |
@@ -54,13 +54,14 @@ at e94d0a2), the reference model and the self-checking testbench (eleven runs, b
 four-state check, coverage at both levels (also in CI), the constraints by mode, the kit setup
 without the withdrawn macro, the slice flow from synthesis to GDS and hand-off views with its own
 checks (floorplan, supply, scan shift through all eight chains, insertion and skew, SLVT share,
-layers), and the top flow through global route.
+layers), and the top flow through global route, with the top's own flops in scan and a shift
+through all nine top chains and the eight slices.
 
 Open, each listed in signoff/pending with its figure and cause: the slice's setup (the owner's
 counter update) and slew after routing, the top's mutant score, the clock insertion budgets of both
 levels, the top's detailed routing, GDS, IR drop and whole sign-off run, flat timing across the
-hierarchy, the top's own scan flops and its management-clock chain, and the slice size against the
-plan. doc/plan.rst and runs/ record the causes.
+hierarchy, the top's scan shift on a final netlist, and the slice size against the plan.
+doc/plan.rst and runs/ record the causes.
 
 ## Use
 
@@ -76,6 +77,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make backend` | the slice's clock tree, routing, ECO, final database, GDS, abstract and timing views |
 | `make views` | the slice's hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode) in build/adm_slice/handoff |
 | `make top-global-route`, `make top-finish`, `make top-gds` | the top's power grid, clock tree, routing and GDS |
+| `make top-check-scan-shift` | a random stream through the nine top chains, top netlist and eight slice netlists in Verilator (`top-check-scan-shift-cut` must fail) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks (hours, outside CI) |
 | `make model` | the two Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
