@@ -58,11 +58,11 @@ repairs no setup, and the tree stage's repair covers it.
 Clock tree. The slices' reset, ``u_core_reset_sync`` to ``u_slice_3/rst_n``, went from +2.6 ps to
 -3.9 ps. The clock reaches the synchronizer 2.6 ps later (597.8 ps) and the reset's repeated wire is
 4 ps longer, both through placement, not through a scan cell. Setup repair left it at -4.5 ps, and
-it read -3.9 ps after hold repair and legalization. Global route repair closed it, and the worst setup path there is a slice to
-slice crossbar lane at +0.5 ps.
+it read -3.9 ps after hold repair and legalization. Global route repair closed it, and the worst
+setup path there is a crossbar lane from ``u_slice_4`` to ``u_slice_3`` at +0.5 ps.
 
-Hold. ``scan_en`` was held at 0 by case analysis in every stage, so the shift paths from QN to the
-next SI had no hold check. place.tcl now frees it before repair, which gives the enable its buffer
+Hold. ``scan_en`` was held at 0 by case analysis in every stage, which would have left the new
+shift paths from QN to the next SI without a hold check. place.tcl now frees it before repair, which gives the enable its buffer
 tree, and backend.tcl frees it in every back-end session. The tree stage found 68 endpoints under
 the 10 ps hold margin and added 78 hold buffers, and global route added 22. The worst hold path,
 ``u_cfg_master/done_q[4]`` to ``done_q[0]/SI``, is +10.1 ps against +11.4 ps before.
