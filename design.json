@@ -68,6 +68,7 @@
       "+test=headroom",
       "+test=config",
       "+test=release",
+      "+test=bound",
       "+test=reset",
       "+test=cases",
       "+test=owners",

@@ -41,7 +41,7 @@
     "data": ["tests/cases/cases.txt"],
     "instance": "dut.u_slice_0",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=incast", "+test=headroom", "+test=config", "+test=release", "+test=reset", "+test=cases", "+test=owners", "+test=slices", "+test=mgmt", "+test=directed"]
+    "plusargs": ["+test=workload", "+test=incast", "+test=headroom", "+test=config", "+test=release", "+test=bound", "+test=reset", "+test=cases", "+test=owners", "+test=slices", "+test=mgmt", "+test=directed"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/adm_model.sv",

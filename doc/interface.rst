@@ -549,11 +549,32 @@ Both coalescers follow the same rules.
   (drain candidacy and urgency), and still counts in the occupancy.
 - The occupancy that decides urgency is counted at the start of the cycle.
 
-Releases to one owner must not exceed 16 in any 16 consecutive cycles (one per slice per cycle at
-most). At the source a release and a refund can enter in one cycle, and
-with every request on one bank (the one-bank mix) refunds can outrun the drains. Within these
-bounds the testbench shows no input lost; beyond them a lost input is counted and never
-silent.
+Release bound
+-------------
+
+Releases accepted for one owner must not exceed *w* + 3 in any *w* consecutive cycles, for every
+*w*. An owner can therefore be sent one release a cycle in the long run, and at most four in one
+cycle. Each slice sends at most one release a cycle, as its port allows. Within this bound no
+release is lost at the owner, whatever the enqueue load, the counters named and the slices that send
+them. Beyond it a lost release is counted in status register 1 and is never silent.
+
+The bound comes from the worst case, in which enqueue groups for other counters take all four banks
+in every cycle and the releases name distinct counters of one bank. An entry then leaves only when
+it is urgent. From six entries up one entry leaves at every edge, and below six none leaves until it
+has waited 8 cycles, so the owner drains one release a cycle and no more. The coalescer holds eight
+entries at the start of a cycle only after a take-over. A head with a new key then waits, and the
+occupancy falls at that edge, so the queue heads still move at one a cycle on average. The burst is
+limited by a single lane queue. Five releases of one slice can wait in the coalescer below the high
+mark, a burst from other slices lifts it to seven, and from then on one head moves at each edge,
+which the round robin shares between the slice that keeps sending and the slices of the burst. The
+sending slice's queue gains one release for each release of the burst, so a burst of three leaves it
+holding three and a burst of four fills its four places and loses the next release. The model
+``model/release_bound.m`` finds no loss for any pattern within the bound, with any drains, folds and
+keys (doc/protocol_models.rst).
+
+At the source a release and a refund can enter in one cycle, and with every request on one bank
+(the one-bank mix) refunds can outrun the drains. An input lost there is counted in status
+register 0.
 
 Pools
 -----

@@ -1,12 +1,13 @@
 Protocol models
 ===============
 
-Two Murphi models check the counter protocol of Ibanda-ADM before the RTL is trusted. Both are
+Three Murphi models check the counter protocol of Ibanda-ADM before the RTL is trusted. They are
 written for Rumur and sit in ``model/``. ``make model`` generates each verifier, compiles it with
 ``gcc -O2 -mcx16`` in ``build/model5/``, runs it on two threads and fails on any error, on a cover
 property that is never hit, or on a run that does not end with "No error found".
 
-Both models are at the smallest size at which requests collide. Idle fields are undefined so that
+The message and owner pipeline models are at the smallest size at which requests collide, and the
+release bound model is at the design's sizes. Idle fields are undefined so that
 they do not split states. The cover properties name the cases that the checks depend on (every
 response code, a fold that takes an input of its read edge, a full coalescer and so on). Rumur
 reports a cover that is never hit as an error, so a cut that loses one of these cases fails the
@@ -29,6 +30,11 @@ run.
      - 5,098,736
      - 9,848,252
      - 114 s
+     - no error
+   * - release_bound
+     - 118,656
+     - 837,032
+     - 2 s
      - no error
 
 ``make model`` takes about 3 minutes in all, with generation and compilation.
@@ -153,8 +159,8 @@ choices.
 A half is one of four kinds: counter 0 in pool 0 with length 1 (lossy), counter 0 in pool 0 with
 length 2 (lossless), counter 0 in pool 1 with length 1 (lossless), and counter 2 in pool 0 with
 length 1 (lossy). Counter 1 starts with one cell held, so that a third key can reach the
-coalescer. A release returns one cell, at most one release arrives per edge (the scaled form of
-16 in 16 cycles), and releases of counter 0 come on lane 0 and those of counters 1 and 2 on
+coalescer. A release returns one cell, at most one release arrives per edge (the rate of the
+release bound, without its burst), and releases of counter 0 come on lane 0 and those of counters 1 and 2 on
 lane 1. A release can enter its queue from the edge of its group's read on, earlier than the
 design allows, which only adds orders. The hard cap bounds every counter, so no Rumur assumption
 is needed.
@@ -181,6 +187,29 @@ states in 977 s on two threads. Both runs leave out releases of counter 0 on lan
 counters 1 and 2 on lane 0, releases of more than one cell, more than one cell on counter 1 and
 the response register at edge 7, which follows from the three read slots. Coalescer overflow at
 the design's sizes is not covered.
+
+Release bound model
+-------------------
+
+``model/release_bound.m`` checks the release bound of doc/interface.rst (Release bound) at the
+design's sizes: eight lanes of four places, eight coalescer places and the high mark at six.
+Releases enter the lane queues, at most one a lane per edge and at most *w* + ``BURST`` in any *w*
+edges, counted by a token that refills once an edge up to ``BURST`` + 1. The queue heads move in
+transfer-pointer order as the rules give them.
+
+The coalescer is kept as its occupancy alone. Any number of entries may leave at an edge, and at
+least one from the high mark up. Each head may bring a new key, which needs a free place, the key
+of an entry that stays, or the key of a leaving entry, whose place it takes over. These choices
+cover every drain, fold, take-over and key pattern that the design can produce, and more, so a
+release pattern that loses nothing in the model loses nothing in the design. Entry ages are not
+kept, because the free choice of leaving entries already covers the drains that age causes.
+
+Each edge is split into the rule "heads", which removes the leaving entries and moves the heads,
+and one rule "release" for each lane in turn.
+
+The check is that no release finds its lane queue full. The covers are a lane queue that holds
+three releases and a full coalescer, which only a take-over reaches. With ``BURST`` at 4 the model
+fails (below), and ``+test=bound`` loses a release in the design at a burst of four as well.
 
 Failing on purpose
 ------------------
@@ -232,6 +261,10 @@ on lane queues fail in the two traces under Findings.
      - no entry is ever urgent
      - "entry not drained once urgent"
      - 1,890,056
+   * - release_bound
+     - a burst of four (``BURST`` 4)
+     - "release lost on a full lane queue", at the tenth edge
+     - 336,459
 
 Findings
 --------
@@ -239,18 +272,16 @@ Findings
 Lane queue overflow at model sizes. With two cells on counter 1 at the start and lane 0 carrying
 the releases of counters 0 and 2, a release is lost on a full lane queue after 13 edges
 (tests/cases/owner_pipe_lane_queue_overflow.trace, 13,169,154 states). Twelve releases arrive in
-twelve edges, ten of them on lane 0, which is within the scaled release bound. Whenever the
+twelve edges, ten of them on lane 0, which is the rate of the release bound. Whenever the
 coalescer is full at the start of a cycle, the places of the entries that leave at that edge are
 not free for its inputs, so the head of lane 0 waits. A lane moves one head per edge, so every
 wait leaves one more release in a queue that is fed once per edge.
 
 The model's coalescer has no place above its high mark, and the design has two (8 places, high mark
 6). By rule, at least one entry leaves at every edge from 6 entries up, so a single lane that sends
-one release every cycle (the whole bound) cannot fill the design's coalescer. We do not count the
-overflow against the specification, but the model cannot show that the margin is enough for every
-pattern within 16 releases in 16 cycles. The specification states that the testbench sees no loss
-within the bound. It does not state the margin between places and high mark as a rule that the
-bound relies on.
+one release every cycle cannot fill the design's coalescer. We do not count the overflow against
+the specification. The release bound is derived at the design's sizes and checked there by the
+release bound model.
 
 Queue head wait. A head can wait three edges for a place
 (tests/cases/owner_pipe_head_waits_three_edges.trace). When the first head tried finds no place, no

@@ -2,7 +2,7 @@ ROOT := $(abspath $(CURDIR)/..)
 BUILD := $(ROOT)/build/model5
 THREADS ?= 2
 
-MODELS := messages owner_pipe
+MODELS := messages owner_pipe release_bound
 
 .PHONY: model clean
 model: $(MODELS:%=$(BUILD)/%.log)

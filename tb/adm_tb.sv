@@ -15,6 +15,14 @@ class adm_traffic;
         ex_egr[i][a] = 0;
         held[i][a] = 0;
       end
+    for (int n = 0; n < 2; n++) begin
+      worst_excess[n] = -1;
+      worst_count[n] = 0;
+      for (int o = 0; o < 8; o++) begin
+        window_start[n][o] = 0;
+        window_count[n][o] = 0;
+      end
+    end
   endfunction
 
   function void fail(string msg);
@@ -52,6 +60,49 @@ class adm_traffic;
   int        held_cap [8][256];
   bit        cap_check = 0;
   int        cap_admits = 0;
+
+  // RELEASE BOUND
+  // Releases accepted for each owner against the bound of at most w + release_burst in any w
+  // consecutive cycles. For each owner the window that ends in this cycle with the largest count
+  // less length is kept, once for the stream that the tests offer as legal and once for every
+  // release. Parts that go past the bound on purpose set bound_waived, and their releases count
+  // only in the second. Those parts end with a quiet period, so no legal release meets their
+  // backlog.
+  int        release_burst;
+  bit        bound_waived = 0;
+  bit        bound_strict = 0;          // judges the waived parts as well
+  int        window_start [2][8];       // [stream][owner]
+  int        window_count [2][8];
+  int        worst_excess [2];
+  int        worst_owner [2];
+  int        worst_start [2];
+  int        worst_end [2];
+  int        worst_count [2];
+
+  function void watch_releases(int stream, int owner, int n);
+    int excess;
+    if (window_count[stream][owner] - (cycle - window_start[stream][owner]) > 0) begin
+      window_count[stream][owner] += n;
+    end else begin
+      window_start[stream][owner] = cycle;
+      window_count[stream][owner] = n;
+    end
+    excess = window_count[stream][owner] - (cycle - window_start[stream][owner] + 1);
+    if (excess > worst_excess[stream]) begin
+      worst_excess[stream] = excess;
+      worst_owner[stream] = owner;
+      worst_start[stream] = window_start[stream][owner];
+      worst_end[stream] = cycle;
+      worst_count[stream] = window_count[stream][owner];
+    end
+  endfunction
+
+  function automatic string window_text(int stream);
+    if (worst_count[stream] == 0) return "no release";
+    return $sformatf("owner %0d, %0d releases in %0d cycles from cycle %0d (burst %0d)", worst_owner[stream],
+                     worst_count[stream], worst_end[stream] - worst_start[stream] + 1, worst_start[stream],
+                     worst_excess[stream]);
+  endfunction
 
   function automatic int queue_index(bit [31:0] r);
     return ((r[6:5] ^ r[17:16]) << 6) | (r[9:5] << 1) | r[18];
@@ -217,6 +268,16 @@ class adm_traffic;
         int x = queue_index(nx_rd[i]);
         held[nx_rd[i][12:10]][x] -= nx_rd[i][31:21];
         if (held[nx_rd[i][12:10]][x] < 0) held[nx_rd[i][12:10]][x] = 0;
+      end
+    end
+    begin
+      int offered [8];
+      for (int o = 0; o < 8; o++) offered[o] = 0;
+      for (int i = 0; i < 8; i++)
+        if (nx_rv[i] && rdy[i]) offered[nx_rd[i][12:10]]++;
+      for (int o = 0; o < 8; o++) begin
+        watch_releases(0, o, (bound_waived && !bound_strict) ? 0 : offered[o]);
+        watch_releases(1, o, offered[o]);
       end
     end
     enq_v = nx_ev;
@@ -1073,7 +1134,10 @@ module adm_tb;
     end
     ticks(20);
 
-    // sixteen releases in two cycles, then fourteen quiet cycles, with enqueues on the other banks
+    // Sixteen releases in two cycles, then fourteen quiet cycles, with enqueues on the other banks.
+    // This is past the burst of the release bound, but each lane takes two releases a burst and
+    // cannot fill its queue, so nothing may be lost.
+    b.bound_waived = 1;
     for (int burst = 0; burst < 2; burst++)
       for (int k = 0; k < 16; k++) begin
         if (k < 2)
@@ -1089,7 +1153,7 @@ module adm_tb;
       end
     ticks(30);
     status_read(owner, 1);
-    if (model.st[owner][1] != 0) fail("releases lost within the bound");
+    if (model.st[owner][1] != 0) fail("releases lost from bursts of two a lane");
 
     // the same bursts with enqueues on the release bank: groups and drains share the bank, and
     // the lane queues carry releases only, so nothing may be lost
@@ -1105,7 +1169,7 @@ module adm_tb;
     end
     ticks(30);
     status_read(owner, 1);
-    if (read_value != 0) fail($sformatf("releases lost within the bound with enqueues on the release bank: %0d", read_value));
+    if (read_value != 0) fail($sformatf("releases lost from bursts of two a lane with enqueues on the release bank: %0d", read_value));
     lost_in_bound = model.st[owner][1];
 
     // six cycles of eight releases each: past the bound
@@ -1115,6 +1179,7 @@ module adm_tb;
       tick();
     end
     ticks(40);
+    b.bound_waived = 0;
     status_read(owner, 1);
     status_read(owner, 3);
     if (model.st[owner][1] <= lost_in_bound) fail("release burst past the bound shows no overflow");
@@ -1137,6 +1202,113 @@ module adm_tb;
     $display("INFO release: ingress busy %0d, urgent drains %0d/%0d, overflow %0d/%0d",
              model.n_reason[2], model.n_urgent_ing, model.n_urgent_egr, model.st[0][0], model.st[owner][1]);
     if (model.n_reason[2] == 0) fail("one-bank mix gave no ingress-busy denial");
+  endtask
+
+  // RELEASE BOUND AT ITS BURST AND ONE PAST IT
+  // Lane 0 sends a release every cycle, to distinct counters of one owner bank, and other lanes add
+  // one release each as a burst. Pipes 4 to 7 send a group for another counter to each bank every
+  // cycle, so all four banks are granted and only urgent entries drain. The first releases of lane
+  // 0 wait in the coalescer below the high mark, the burst lifts it to seven, and from then on one
+  // entry drains and one head moves at each edge. The round robin shares that head between lane 0
+  // and the burst lanes, so lane 0 gains one release for each release of the burst. A burst of
+  // three leaves it holding three, and a burst of four fills it, so its next release is lost.
+  localparam int RELEASE_BURST = 3;      // at most w + 3 releases to one owner in any w cycles
+  localparam int BOUND_OWNER = 6;
+  localparam int BOUND_BANK = 1;
+  localparam int BOUND_CAP = 2000;
+  localparam int GROUP_PORT = 20;        // the group counters, one queue per bank
+
+  int burst_offset = 0;                  // added to the burst of both parts, to show the checks fail
+
+  function automatic bit [31:0] bound_packet(int lane, int counter, int len);
+    int port = counter / 8;
+    return b.request(8 + lane, 0, BOUND_OWNER * 32 + port, counter % 8, 0, len);
+  endfunction
+
+  task automatic bound_burst(int burst, int lane0_cycles, bit past);
+    int burst_lanes [4] = '{1, 2, 3, 4};
+    int burst_cycles [4] = '{5, 5, 6, 7};
+    int counters [$];
+    bit [31:0] packets [$];                // lane 0 in release order, then one for each burst lane
+    int lost0, lost, denied = 0, probes = 0;
+    for (int p = 0; p < 16; p++)
+      for (int q = 0; q < 8; q++)
+        if (((p ^ q) & 3) == BOUND_BANK) counters.push_back(p * 8 + q);
+    if (burst > 4) burst = 4;
+    if (burst + lane0_cycles > counters.size()) burst = counters.size() - lane0_cycles;
+    status_read(BOUND_OWNER, 1);
+    lost0 = read_value;
+
+    // one packet on each counter, admitted one a cycle
+    for (int n = 0; n < lane0_cycles + burst; n++) begin
+      int lane = (n < lane0_cycles) ? 0 : burst_lanes[n - lane0_cycles];
+      packets.push_back(bound_packet(lane, counters[n], 5 + n % 7));
+      b.nx_ev[lane] = 1;
+      b.nx_ed[lane] = packets[n];
+      tick();
+    end
+    ticks(12);
+    for (int n = 0; n < 5; n++) begin
+      int held = (n == 0) ? lane0_cycles : (n <= burst) ? 1 : 0;
+      if (b.store[n][BOUND_OWNER].size() != held)
+        fail($sformatf("bound: pipe %0d holds %0d packets for owner %0d, expected %0d", n, b.store[n][BOUND_OWNER].size(),
+                       BOUND_OWNER, held));
+    end
+
+    // groups on every bank from eight cycles before the first release to sixteen after the last
+    b.bound_waived = past;
+    for (int t = 0; t < lane0_cycles + 24; t++) begin
+      int k = t - 8;
+      for (int bank = 0; bank < 4; bank++) begin
+        b.nx_ev[4 + bank] = 1;
+        b.nx_ed[4 + bank] = b.request(16 + bank, 0, BOUND_OWNER * 32 + GROUP_PORT, bank, 0, 1);
+      end
+      if (k >= 0 && k < lane0_cycles) b.release_now(0, packets[k]);
+      for (int n = 0; n < burst; n++)
+        if (k == burst_cycles[n]) b.release_now(burst_lanes[n], packets[lane0_cycles + n]);
+      tick();
+    end
+    ticks(30);
+    b.bound_waived = 0;
+    status_read(BOUND_OWNER, 1);
+    lost = read_value - lost0;
+
+    // A packet of the cap size fits only an empty counter. Past the bound the last release of
+    // lane 0 is lost and its counter keeps that packet's cells.
+    for (int n = 0; n < lane0_cycles + burst; n++) begin
+      bit [31:0] r = bound_packet(0, counters[n], BOUND_CAP);
+      bit keeps = past && n == lane0_cycles - 1;
+      b.nx_ev[0] = 1;
+      b.nx_ed[0] = r;
+      b.dec_seen[0] = 0;
+      tick();
+      ticks(12);
+      probes++;
+      if (!b.dec_seen[0] || b.last_dec[0][0] != 1) denied++;
+      if (!b.dec_seen[0] || b.last_dec[0][0] != !keeps || (keeps && b.last_dec[0][8:6] != 5))
+        fail($sformatf("bound: probe of counter %0d gives %04h after a burst of %0d", counters[n], b.last_dec[0], burst));
+    end
+    release_all(8'h01 << BOUND_OWNER);
+    ticks(20);
+    $display("INFO bound: burst of %0d with lane 0 every cycle for %0d cycles, %0d releases lost, %0d of %0d probes denied",
+             burst, lane0_cycles, lost, denied, probes);
+    if (lost != (past ? 1 : 0))
+      fail($sformatf("bound: a burst of %0d loses %0d releases, expected %0d", burst, lost, past ? 1 : 0));
+  endtask
+
+  task automatic test_bound();
+    bit [255:0] ing_used = 0, egr_used = 0;
+    int sizes [5] = '{200000, 200000, 200000, 200000, 4000};
+    void'($value$plusargs("burst_offset=%d", burst_offset));
+    for (int a = 0; a < 256; a++) begin
+      ing_word[a] = make_ingress(60000, 400, 9, 1);
+      egr_word[a] = make_egress(9, 10, 60000, (a[4:0] == GROUP_PORT) ? 65535 : BOUND_CAP);
+      ing_used[a] = (a[7:3] >= 8 && a[7:3] < 20 && a[2:0] == 0);
+      egr_used[a] = (a[7:5] == BOUND_OWNER) && (a[4:0] < 16 || a[4:0] == GROUP_PORT);
+    end
+    configure(sizes, ing_used, egr_used);
+    bound_burst(RELEASE_BURST + burst_offset, 20, 0);
+    bound_burst(RELEASE_BURST + 1 + burst_offset, 10, 1);
   endtask
 
   // RESETS
@@ -1291,6 +1463,7 @@ module adm_tb;
       release_all(8'hFF);
       ticks(20);
 
+      // The bursts below go past the release bound on purpose.
       for (int burst = 0; burst < 4; burst++) begin
         // one group a cycle on the release bank, so every group gets its slot
         rbank = (o + 1 + burst) % 4;
@@ -1311,6 +1484,7 @@ module adm_tb;
         ticks(12);
 
         // sixteen releases in two cycles with enqueues on the other banks
+        b.bound_waived = 1;
         for (int k = 0; k < 16; k++) begin
           if (k < 2)
             for (int i = 0; i < 8; i++) void'(b.take_release(i, o, 8'hFF));
@@ -1334,6 +1508,7 @@ module adm_tb;
             end
           tick();
         end
+        b.bound_waived = 0;
       end
 
       // Reset while the lane queues still hold releases. Any release left over from before the
@@ -1396,6 +1571,8 @@ module adm_tb;
           tick();
         end
         ticks(16);
+        // two lanes release every cycle, past the bound's burst; every release folds
+        b.bound_waived = 1;
         for (int k = 0; k < 6; k++) begin
           void'(b.take_release(2, o, 8'hFF));
           void'(b.take_release(5, o, 8'hFF));
@@ -1406,6 +1583,7 @@ module adm_tb;
           tick();
         end
         ticks(16);
+        b.bound_waived = 0;
         release_all(8'h01 << o);
         ticks(16);
         b.nx_ev[0] = 1;
@@ -2327,6 +2505,9 @@ module adm_tb;
         ing_write(0, 1, v1, d);
       end else if (kind == "reset") begin
         core_reset(24, 0);
+      end else if (kind == "past_bound") begin
+        n = $sscanf(line, "%s %d", kind, v1);
+        b.bound_waived = (v1 != 0);
       end else begin
         fail($sformatf("%s line %0d: unknown command %s", list, line_number, kind));
       end
@@ -2355,6 +2536,9 @@ module adm_tb;
     void'($value$plusargs("trace_from=%d", b.trace_from));
     void'($value$plusargs("trace_to=%d", b.trace_to));
     if ($test$plusargs("model_debug")) model.debug = 1;
+    b.release_burst = RELEASE_BURST;
+    void'($value$plusargs("release_burst=%d", b.release_burst));
+    if ($test$plusargs("bound_strict")) b.bound_strict = 1;
     void'($value$plusargs("dbg_owner=%d", model.dbg_owner));
     void'($value$plusargs("max_reports=%d", model.max_reports));
     void'($value$plusargs("dbg_idx=%d", model.dbg_idx));
@@ -2369,6 +2553,7 @@ module adm_tb;
       "headroom": test_headroom();
       "config":   test_config();
       "release":  test_release();
+      "bound":    test_bound();
       "reset":    test_reset();
       "cases":    test_cases();
       "owners":   test_owners();
@@ -2378,6 +2563,11 @@ module adm_tb;
       default:    fail($sformatf("unknown test %s", test));
     endcase
     ticks(model.lag + 4);
+    $display("INFO release bound, at most w + %0d in any w cycles: worst window %s", b.release_burst, b.window_text(0));
+    if (b.worst_count[1] > b.worst_count[0] || b.worst_excess[1] > b.worst_excess[0])
+      $display("INFO release bound, with the parts past it on purpose: worst window %s", b.window_text(1));
+    if (b.worst_excess[0] > b.release_burst)
+      fail($sformatf("releases past the bound outside the parts that waive it: %s", b.window_text(0)));
     model.drain();
     if (!model.idle()) begin
       fail("model still holds open transfers or reads at the end");

@@ -48,13 +48,13 @@ coverage figures from `mutants-coverage` (bench of bb361d5).
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst), the plan and review tables (three reviews), the
-bank map, two Murphi models of the counter protocol, the RTL of both levels at full size (frozen
-at e94d0a2), the reference model and the self-checking testbench (eleven runs, bit for bit), the
-four-state check, coverage at both levels (also in CI), the constraints by mode, the kit setup
-without the withdrawn macro, the slice flow from synthesis to GDS and hand-off views with its own
-checks (floorplan, supply, scan shift through all eight chains, insertion and skew, SLVT share,
-layers), and the top flow through global route.
+Closed: the specification (doc/interface.rst), the plan and review tables (three reviews), the bank
+map, three Murphi models (the counter protocol and the release bound), the RTL of both levels at
+full size (frozen at e94d0a2), the reference model and the self-checking testbench (twelve runs, bit
+for bit), the four-state check, coverage at both levels (also in CI), the constraints by mode, the
+kit setup without the withdrawn macro, the slice flow from synthesis to GDS and hand-off views with
+its own checks (floorplan, supply, scan shift through all eight chains, insertion and skew, SLVT
+share, layers), and the top flow through global route.
 
 Open, each listed in signoff/pending with its figure and cause: the slice's setup (the owner's
 counter update) and slew after routing, the top's mutant score, the clock insertion budgets of both
@@ -77,7 +77,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make views` | the slice's hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode) in build/adm_slice/handoff |
 | `make top-global-route`, `make top-finish`, `make top-gds` | the top's power grid, clock tree, routing and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks (hours, outside CI) |
-| `make model` | the two Murphi models (outside CI) |
+| `make model` | the three Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 
 `build/` holds every result and is not committed; one `make` target rebuilds each from the
