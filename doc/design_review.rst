@@ -59,8 +59,10 @@ and the entry says what is missing.
        bound. An overflow counts in a sticky status register. Only enqueue groups count against
        ``EGRESS_ACCEPT``, releases drain on every bank that no group uses and fold into a write of
        their counter, and aged entries go first.
-     - ``+test=release``: 16 releases in 2 cycles into one owner with none lost, then 48 in 6
-       cycles, past the bound, which shows the overflow count. model/messages.m.
+     - ``+test=bound``: one release past the burst of the bound (doc/interface.rst, Release
+       bound) loses exactly one release, which the sticky status and a probe of its counter show.
+       ``+test=release``: 48 releases in 6 cycles, far past the bound, show the overflow count.
+       model/messages.m.
      - done
    * - DR-4
      - With every priority group equal to its port modulo 4, all ingress enqueues and releases
@@ -205,9 +207,17 @@ Second review
      - Under the uniform workload, releases to one owner in 16 cycles follow Binomial(128, 1/8),
        so they exceed 16 in 43% of windows; the workload run itself breaks the release bound.
      - moderate
-     - Open. Planned: a rate-plus-burst bound derived from the queue depth and the transfer rate.
-       The workload run already reads the overflow status at its end and finds none.
-     - ``+test=workload`` (overflow read back)
+     - Done in a3b0610: at most *w* + 3 releases to one owner in any *w* cycles (doc/interface.rst,
+       Release bound), derived from the worst case of one drain an edge with every bank granted
+       to groups and four places a lane. The bench's workload releases by a fixed rotation, at
+       most one a cycle to each owner, so it never broke the old bound and keeps the new one with
+       its whole burst to spare. The Binomial figure holds for owners chosen at random, which no
+       burst bound covers at the worst-case drain rate (doc/integration.rst).
+     - Every run measures its releases against the bound and prints the worst window, and fails
+       outside the parts marked as past it (the workload's worst is one release in a cycle).
+       ``+test=bound``: a burst of three at the bound, with groups on all four banks, loses
+       nothing and every counter probes empty; a burst of four loses one release.
+       model/release_bound.m: no loss within the bound at the design's sizes.
    * - R2-4
      - The owner's fold lookup now sits in the write cycle, which is the slice's worst path
        (owner coalescer into the counter writes, -397 ps at placement).
