@@ -174,10 +174,13 @@ include flow/adm_slice/backend.mk
 # of the targets that the command does not measure. It takes hours and stays out of CI. A failing
 # own check is reported and the rest still run, so that one run shows every miss.
 OWN_CHECKS := check-clock-tree check-vt-share check-layers check-scan-shift top-check-scan-shift check-withdrawn top-check top-flat-timing
+# Each of them on its own bad input, where the check itself must fail.
+OWN_CHECK_TESTS := test-backend-checks top-test-checks top-check-scan-shift-cut top-flat-timing-damaged
 .PHONY: signoff
 signoff: place backend views top-finish top-gds
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
+	for test in $(OWN_CHECK_TESTS); do $(MAKE) $$test || { echo "own check test $$test failed"; status=1; }; done; \
 	signoff run signoff/adm_slice.toml --out build/signoff_slice || status=1; \
 	signoff run signoff/adm_top.toml --out build/signoff_top || status=1; \
 	exit $$status

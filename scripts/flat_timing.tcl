@@ -74,6 +74,11 @@ set ::clock_tree_built 1
 read_sdc constraints/adm_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Bad input for the check's own test: one slice's clock tree is three times as slow.
+if {[info exists ::env(FLAT_DAMAGE)] && $::env(FLAT_DAMAGE) eq "late_slice"} {
+    set_timing_derate -late -clock -cell_delay 3.0 [get_cells u_slice_3/*]
+}
+
 # The functional SDC leaves setup on the scan chain links to shift mode at the slices' scan_in pins,
 # which are leaf pins of a slice view but hierarchical ones here, where only -through matches them.
 if {$mode eq "func"} {
@@ -110,9 +115,53 @@ foreach clock [all_clocks] {
     }
 }
 
+# CHIP INSERTION AND SKEW
+# Every register and SRAM clock pin of the chip, with the SDC's derates: the latest arrival must stay
+# within 595 ps and the spread of latest arrivals within 100 ps, at each corner.
+set misses 0
+foreach clock [all_clocks] {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set sinks [get_full_name $pin] $pin
+    }
+    if {[get_name $clock] eq "clk"} {
+        foreach macro $macros {
+            foreach name {clk rclk wclk} {
+                foreach pin [get_pins -quiet [get_full_name $macro]/$name] {
+                    dict set sinks [get_full_name $pin] $pin
+                }
+            }
+        }
+    }
+    if {![dict size $sinks]} continue
+    set latest {}
+    dict for {name pin} $sinks {
+        lappend latest [list [get_property $pin arrival_max_rise] $name]
+    }
+    set latest [lsort -real -index 0 $latest]
+    lassign [lindex $latest 0] first first_pin
+    lassign [lindex $latest end] last last_pin
+    set skew [expr {$last - $first}]
+    puts [format "FLAT %s %s chip clock %s: %d sinks, insertion %.1f ps at %s, skew %.1f ps (earliest %s)" $mode $corner \
+        [get_name $clock] [dict size $sinks] $last $last_pin $skew $first_pin]
+    if {$last > 595.0} {
+        puts [format "FLAT MISS %s %s clock %s: insertion %.1f ps over 595 ps" $mode $corner [get_name $clock] $last]
+        incr misses
+    }
+    if {$skew > 100.0} {
+        puts [format "FLAT MISS %s %s clock %s: skew %.1f ps over 100 ps" $mode $corner [get_name $clock] $skew]
+        incr misses
+    }
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set tns [sta::total_negative_slack_cmd max]
 puts "flat_timing: done after [expr {[clock seconds] - $started}] s"
 puts [format "FLAT %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode $corner \
     [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+
+if {$misses} {
+    puts "flat_timing: $misses misses"
+    exit 1
+}

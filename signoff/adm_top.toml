@@ -1,5 +1,7 @@
 include = "signoff/adm_top.limits.toml"
 design = "design.json"
+# The top holds eight slices drawn in full, so each tool gets twice the usual time.
+patience = 2
 
 [[mode]]
 name = "func"

@@ -238,3 +238,14 @@ top-flat-timing:
 		SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(TOP)/flat/$$mode/$$corner \
 		sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl 2>&1 | tee $(TOP)/flat/$$mode.$$corner.log | grep '^FLAT' \
 		|| exit 1; done; done
+	grep -q '^flat_timing: done' $(TOP)/flat/func.slow.log
+	! grep -h '^FLAT MISS' $(TOP)/flat/*.log
+
+# The chip check must fail when one slice's clock tree is three times as slow.
+.PHONY: top-flat-timing-damaged
+top-flat-timing-damaged:
+	mkdir -p $(TOP)/test
+	FLAT_DAMAGE=late_slice MODE=func CORNER=slow TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
+		SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(TOP)/test/flat_damaged \
+		sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl > $(TOP)/test/flat_damaged.log 2>&1 || true
+	grep '^FLAT MISS' $(TOP)/test/flat_damaged.log
