@@ -261,10 +261,10 @@ sources.VSS = [
 ]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped to scan flops before global placement and stitched by location after it, ahead of the slices on chains 0 to 7 and as chain 8 on mgmt_clk; the RTL ties scan_out[8] low and leaves scan_in[8] open"
+reason = "the top's flops are swapped to scan flops before global placement and stitched by location after it, ahead of the slices on chains 0 to 7 and as chain 8 on mgmt_clk; the RTL ties scan_out[8] low and leaves scan_in[8] open. The slices' scan inputs are held as well, since the stitch moves u_slice_0's from the ports to the last top flop of each chain, and with scan_en low no slice flop takes its scan input (the slice's own sign-off compares it with scan_en held low)"
 
 [[crossing]]
 scheme = "reset"
@@ -287,6 +287,12 @@ reason = "reset-handshake request, acknowledge and in-reset levels, each held fo
 scheme = "qualified"
 from = ["u_command_fifo.mem_q", "u_reply_fifo.mem_q"]
 reason = "FIFO words, loaded into the read register only when the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.dec_data"]
+to = ["dec_data"]
+reason = "bit 5 of every slice's decision is reserved and tied low inside the slice, so the slice's timing view has no arc to it and the bit reads as unclocked"
 
 [[timing.port]]
 name = "scan_*"

@@ -171,7 +171,7 @@ $(TOP)/final/6_final.gds: $(TOP)/final/6_final.odb $(TOP)/final/klayout.lyt
 		-rd tech_file=$(abspath $(TOP)/final/klayout.lyt) -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/final/6_gds.log
 
-.PHONY: top-slice-views top-pdn top-cts top-global-route top-detail-route top-finish top-gds
+.PHONY: top-slice-views top-pdn top-cts top-global-route top-detail-route top-finish top-gds top-routed-picture
 top-slice-views: $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 top-pdn: $(TOP)/pdn/3_pdn.odb
 top-cts: $(TOP)/cts/4_cts.odb
@@ -179,6 +179,14 @@ top-global-route: $(TOP)/route/5_1_grt.odb
 top-detail-route: $(TOP)/route/5_2_route.odb
 top-finish: $(TOP)/final/6_final.odb
 top-gds: $(TOP)/final/6_final.gds
+
+# The routed picture, drawn from the GDS: at the top's size OpenROAD's viewer leaves out every cell
+# and wire.
+$(TOP)/final/6_final.png: $(TOP)/final/6_final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd out=$@ -rd width=3000
+
+top-routed-picture: $(TOP)/final/6_final.png
 
 # TOP CHECKS
 # Channels, layers, SLVT share and the 80 SRAMs, on the latest stage unless TOP_CHECK_DB names one.
@@ -236,9 +244,10 @@ top-flat-timing:
 	for mode in func shift; do for corner in slow fast; do \
 		MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
 		SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(TOP)/flat/$$mode/$$corner \
-		sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl 2>&1 | tee $(TOP)/flat/$$mode.$$corner.log | grep '^FLAT' \
-		|| exit 1; done; done
-	grep -q '^flat_timing: done' $(TOP)/flat/func.slow.log
+		sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl > $(TOP)/flat/$$mode.$$corner.log 2>&1; \
+		grep '^FLAT' $(TOP)/flat/$$mode.$$corner.log; \
+		grep -q '^flat_timing: done' $(TOP)/flat/$$mode.$$corner.log || exit 1; \
+	done; done
 	! grep -h '^FLAT MISS' $(TOP)/flat/*.log
 
 # The chip check must fail when one slice's clock tree is three times as slow.
