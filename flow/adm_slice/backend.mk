@@ -6,7 +6,7 @@ BACKEND_COMMON := flow/adm_slice/common.tcl flow/adm_slice/backend.tcl $(KIT)/ma
 run_slice_stage = mkdir -p $(dir $(3)) && $(STAGE_ENV) INPUT=$(2) OUTPUT=$(3) \
 	$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/$(1).tcl 2>&1 | tee $(basename $(3)).log
 
-.PHONY: cts global_route detail_route eco finish gds views backend routed-picture check-clock-tree check-vt-share check-layers check-scan-shift test-backend-checks
+.PHONY: cts global_route detail_route repair eco finish gds views backend routed-picture check-clock-tree check-vt-share check-layers check-scan-shift test-backend-checks
 
 # CLOCK TREE
 # The placed database is hashed but is no prerequisite, so no back-end target starts synthesis or
@@ -35,6 +35,21 @@ $(eval $(call digest,detail_route,$(SLICE)/route/5_1_grt.odb flow/adm_slice/deta
 $(SLICE)/route/5_2_route.odb: $(SLICE)/digest/detail_route
 	$(call run_slice_stage,detail_route,$(SLICE)/route/5_1_grt.odb,$@)
 
+# REPAIR ON THE ROUTED DATABASE
+# Slew, setup and hold are repaired on the extracted routed slice by sizing and buffering. The
+# extraction runs in a session of its own, and the changed nets are routed in a second session
+# from the saved database. The stage is not yet ahead of the VT swaps: its detailed route stops
+# with DRT-1231 in the third iteration (runs/slice-repair-routed.rst).
+$(eval $(call digest,route_parasitics,$(SLICE)/route/5_2_route.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl))
+$(SLICE)/route/5_2_route_rc.spef: $(SLICE)/digest/route_parasitics
+	$(call run_slice_stage,extract,$(SLICE)/route/5_2_route.odb,$@)
+
+$(eval $(call digest,repair,$(SLICE)/route/5_2_route.odb $(SLICE)/route/5_2_route_rc.spef flow/adm_slice/repair.tcl flow/adm_slice/repair_route.tcl $(BACKEND_COMMON)))
+$(SLICE)/route/5_3_repair.odb: $(SLICE)/digest/repair
+	$(STAGE_ENV) SPEF=$(SLICE)/route/5_2_route_rc.spef INPUT=$(SLICE)/route/5_2_route.odb OUTPUT=$(SLICE)/route/5_3_repair_placed.odb \
+		$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/repair.tcl 2>&1 | tee $(SLICE)/route/5_3_repair_placed.log
+	$(call run_slice_stage,repair_route,$(SLICE)/route/5_3_repair_placed.odb,$@)
+
 # ECO ON THE ROUTED DATABASE
 # The last setup misses are repaired on extracted parasitics by VT swaps, which keep every route.
 $(eval $(call digest,eco,$(SLICE)/route/5_2_route.odb flow/adm_slice/eco.tcl flow/adm_slice/eco_apply.tcl $(BACKEND_COMMON)))
@@ -44,6 +59,7 @@ $(SLICE)/route/5_3_eco.odb: $(SLICE)/digest/eco
 
 global_route: $(SLICE)/route/5_1_grt.odb
 detail_route: $(SLICE)/route/5_2_route.odb
+repair: $(SLICE)/route/5_3_repair.odb
 eco: $(SLICE)/route/5_3_eco.odb
 
 # FINAL DATABASE, NETLIST AND SPEF
