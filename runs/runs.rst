@@ -359,6 +359,17 @@ table.
      - 15,243 after the first iteration
      - die 931.8 x 313.2 um
      - 27,953
+   * - `slice-repair-routed <slice-repair-routed.rst>`_
+     - 7cec97b, routed database of slice-backend-f4f227e
+     - ``adm_slice``
+     - repair on the routed slice; its detailed route stopped with DRT-1231 in the three attempts that ended
+     - -8.9 ps, estimated
+     - -0.02 ns, estimated
+     - +6.1 ps, estimated
+     - not run
+     - not run
+     - 54.8%
+     - 71,913
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
