@@ -362,7 +362,7 @@ table.
    * - `slice-repair-routed <slice-repair-routed.rst>`_
      - 7cec97b, routed database of slice-backend-f4f227e
      - ``adm_slice``
-     - repair on the routed slice; its detailed route stopped with DRT-1231 in the three attempts that ended
+     - repair on the routed slice; its detailed route stopped with DRT-1231 in all four attempts
      - -8.9 ps, estimated
      - -0.02 ns, estimated
      - +6.1 ps, estimated

@@ -89,11 +89,13 @@ first, attempt 2   the same and the two nets named in attempt 1      22 min  DRT
                                                                              ``u_owner/stage_code[1][40]/SI``
 second, attempt 1  as the first, and 3,646 more on every run of      28 min  DRT-1231 on the same two pins as
                    abutting cells that holds a repaired cell                 the first attempt
+second, attempt 2  the same and the two nets named in attempt 1      29 min  DRT-1231 on
+                                                                             ``u_owner/stage_code[1][40]/SI``
 =================  ================================================  ======  ==================================
 
-The first route was stopped after its second attempt had failed. The second route went on to a
-second attempt with the two nets destroyed, which had not ended when this record was written. It
-tested whether new cells moved their neighbours' access points. They did not cause the stop: the
+Both routes were stopped once their second attempt had failed, since a third would not have ended
+in time. The same pins stopped both routes in the same order, so the stop is repeatable. The
+second route tested whether new cells moved their neighbours' access points. They did not cause the stop: the
 three flops and every cell within 2 um of them in their rows have the same master, place and
 orientation as in route/5_2_route.odb, and the flops' nets kept their wires through the repair. The pins that fail are on cells and nets that
 the repair never touched, as the closing notes report for an ECO route on ASAP7. The script of the
@@ -106,9 +108,10 @@ What is open
   The slice's sign-off state is still the whole run of ``slice-backend-f4f227e``: setup -37.9 ps
   at SS on 152 endpoints (TNS -1.51 ns), output setup -4.1 ps on 5 ``xbar_rsp_out`` ports, hold
   +1 ps at FF, and 438 slew misses at SS (13 at TT, 21 at FF).
-- DRT-1231 needs a route that doesn't depend on the old wires ending at today's access points.
-  Two ways are left to try: destroy every signal wire and route from the new guides (the first
-  detailed route took 29 min on 8 threads), or store the access points with the routed database
-  and route the ECO with ``-no_pin_access``.
+- DRT-1231 is not cured. Three ways are left to try: destroy the wires of the three named nets
+  before the first attempt and let the loop find any further pins (each attempt costs about 28
+  minutes on 4 threads); destroy every signal wire and route from the new guides (the first
+  detailed route took 29 minutes on 8 threads); or, if the routed database keeps the router's
+  access points, route the ECO with ``-no_pin_access``.
 - The stage's hold margin (6 ps at FF), its setup margin and the VT swaps after it are untested on
   extracted parasitics.
