@@ -37,25 +37,28 @@ $(SLICE)/route/5_2_route.odb: $(SLICE)/digest/detail_route
 
 # REPAIR ON THE ROUTED DATABASE
 # Slew, setup and hold are repaired on the extracted routed slice by sizing and buffering. The
-# extraction runs in a session of its own, and the changed nets are routed in a second session
-# from the saved database. The stage is not yet ahead of the VT swaps: its detailed route stops
-# with DRT-1231 in the third iteration (runs/slice-repair-routed.rst).
+# extraction runs in a session of its own. The repaired placement is then routed in full from the
+# repair session's guides, because an incremental route around the kept wires stopped with
+# DRT-1231 (runs/slice-repair-routed.rst).
 $(eval $(call digest,route_parasitics,$(SLICE)/route/5_2_route.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl))
 $(SLICE)/route/5_2_route_rc.spef: $(SLICE)/digest/route_parasitics
 	$(call run_slice_stage,extract,$(SLICE)/route/5_2_route.odb,$@)
 
-$(eval $(call digest,repair,$(SLICE)/route/5_2_route.odb $(SLICE)/route/5_2_route_rc.spef flow/adm_slice/repair.tcl flow/adm_slice/repair_route.tcl $(BACKEND_COMMON)))
-$(SLICE)/route/5_3_repair.odb: $(SLICE)/digest/repair
-	$(STAGE_ENV) SPEF=$(SLICE)/route/5_2_route_rc.spef INPUT=$(SLICE)/route/5_2_route.odb OUTPUT=$(SLICE)/route/5_3_repair_placed.odb \
-		$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/repair.tcl 2>&1 | tee $(SLICE)/route/5_3_repair_placed.log
+$(eval $(call digest,repair,$(SLICE)/route/5_2_route.odb $(SLICE)/route/5_2_route_rc.spef flow/adm_slice/repair.tcl $(BACKEND_COMMON)))
+$(SLICE)/route/5_3_repair_placed.odb: $(SLICE)/digest/repair
+	$(STAGE_ENV) SPEF=$(SLICE)/route/5_2_route_rc.spef INPUT=$(SLICE)/route/5_2_route.odb OUTPUT=$@ \
+		$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/repair.tcl 2>&1 | tee $(basename $@).log
+
+$(eval $(call digest,repair_route,$(SLICE)/route/5_3_repair_placed.odb flow/adm_slice/repair_route.tcl $(BACKEND_COMMON)))
+$(SLICE)/route/5_3_repair.odb: $(SLICE)/digest/repair_route
 	$(call run_slice_stage,repair_route,$(SLICE)/route/5_3_repair_placed.odb,$@)
 
 # ECO ON THE ROUTED DATABASE
 # The last setup misses are repaired on extracted parasitics by VT swaps, which keep every route.
-$(eval $(call digest,eco,$(SLICE)/route/5_2_route.odb flow/adm_slice/eco.tcl flow/adm_slice/eco_apply.tcl $(BACKEND_COMMON)))
+$(eval $(call digest,eco,$(SLICE)/route/5_3_repair.odb flow/adm_slice/eco.tcl flow/adm_slice/eco_apply.tcl $(BACKEND_COMMON)))
 $(SLICE)/route/5_3_eco.odb: $(SLICE)/digest/eco
-	$(call run_slice_stage,eco,$(SLICE)/route/5_2_route.odb,$(SLICE)/route/5_3_eco_analysis.swaps)
-	$(call run_slice_stage,eco_apply,$(SLICE)/route/5_2_route.odb,$@)
+	$(call run_slice_stage,eco,$(SLICE)/route/5_3_repair.odb,$(SLICE)/route/5_3_eco_analysis.swaps)
+	$(call run_slice_stage,eco_apply,$(SLICE)/route/5_3_repair.odb,$@)
 
 global_route: $(SLICE)/route/5_1_grt.odb
 detail_route: $(SLICE)/route/5_2_route.odb

@@ -3,37 +3,37 @@ load_backend_stage
 set block [ord::get_db_block]
 set reports [file rootname $::env(OUTPUT)]
 
-# DETAILED ROUTE OF THE REPAIRED NETS
-# The router can stop with DRT-1231 on a pin without an access point, also on a net that the
-# repair did not touch. The wires of those pins' nets are destroyed and the route is run again.
-proc route_repaired {log} {
+# WIRES TO ROUTE
+# Every signal and clock wire is destroyed and the whole slice is routed again from the guides
+# that the repair session wrote. Routing only the changed nets around the kept wires stopped
+# with DRT-1231 on untouched flop pins (runs/slice-repair-routed.rst).
+set destroyed 0
+set guided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getGuides]]} {
+        incr guided
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "repair route: $destroyed wires destroyed, $guided nets with guides"
+
+# DETAILED ROUTE
+set start [clock seconds]
+detailed_route \
+    -output_drc $reports.drc.rpt -output_maze $reports.maze.log \
+    -drc_report_iter_step 5 -verbose 1
+puts "repair route: detailed route [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS
+if {[repair_antennas]} {
     detailed_route \
-        -output_drc $log.drc.rpt -output_maze $log.maze.log \
-        -drc_report_iter_step 5 -verbose 1
+        -output_drc $reports.drc.rpt -output_maze $reports.maze.log -verbose 1
 }
-
-for {set attempt 1} {1} {incr attempt} {
-    set start [clock seconds]
-    set failed [catch {tee -file $reports.drt_$attempt.log {route_repaired $reports}} message]
-    puts "repair route: attempt $attempt, [expr {[clock seconds] - $start}] s"
-    if {!$failed} break
-
-    set channel [open $reports.drt_$attempt.log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {$attempt == 3 || [llength $pins] == 0} {
-        error "repair route: $message"
-    }
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "repair route: wire of [[$iterm getNet] getName] destroyed for $pin"
-    }
-}
+check_antennas -report_file $reports.antennas.txt
 
 # REPORTS
 set markers 0
@@ -44,7 +44,7 @@ if {[file exists $reports.drc.rpt]} {
 }
 puts "repair route: $markers violations left by the router"
 
-# Every connected net must keep its wire.
+# Every connected net must have a wire.
 set open 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
@@ -55,4 +55,5 @@ foreach net [$block getNets] {
 if {$open} {
     error "repair route: $open nets have no wire"
 }
+report_vt_share "repair route"
 save_stage
