@@ -370,6 +370,17 @@ table.
      - not run
      - die 931.8 x 313.2 um
      - 28,253
+   * - `slice-repair-routed <slice-repair-routed.rst>`_
+     - 66da961 and 52e878b, routed database of slice-backend-f4f227e
+     - ``adm_slice``
+     - repair on the routed slice, routed again in full from its guides, Vt-swap ECO, finish; not taken into the flow
+     - -121.6 ps
+     - -3.14 ns
+     - -0.9 ps
+     - 0
+     - not run
+     - 54.8%
+     - 71,913
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
