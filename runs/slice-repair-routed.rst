@@ -239,8 +239,10 @@ What is open
   gate clone sized on estimated parasitics. Next steps: repair_timing without gate cloning in
   repair.tcl, or a repair_design pass on extracted parasitics after the full route, with its
   changed nets routed again in the same way.
-- Up-sizing in the ECO needs its nets routed again. Without that, the VT-swap stage keeps every
-  cell's size.
+- Up-sizing in the ECO needs its nets routed again. The guard of 52e878b, which gives a resized
+  cell its own master back, was tested on this chain only. The flow's ECO still reads the routed
+  database of the chain without repair, and keeps its earlier form, since that chain's whole
+  sign-off run passed LVS with it.
 - Routing and DRC of the repaired route have no sign-off verdict. The router itself left no
   violation.
 - Hold misses by 0.9 ps at FF on one shift path, which is no pending item.

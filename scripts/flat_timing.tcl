@@ -134,9 +134,20 @@ foreach clock [all_clocks] {
         }
     }
     if {![dict size $sinks]} continue
+    # In shift mode the timer passes no edge through a clock gate whose test enable is held high, so
+    # the registers behind it have no arrival. They are counted and left out.
     set latest {}
+    set unclocked 0
     dict for {name pin} $sinks {
-        lappend latest [list [get_property $pin arrival_max_rise] $name]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            incr unclocked
+            continue
+        }
+        lappend latest [list $arrival $name]
+    }
+    if {$unclocked} {
+        puts [format "FLAT %s %s chip clock %s: %d sinks have no arrival" $mode $corner [get_name $clock] $unclocked]
     }
     set latest [lsort -real -index 0 $latest]
     lassign [lindex $latest 0] first first_pin

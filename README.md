@@ -75,7 +75,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make ci` | the test command: lock, design, bench and coverage at both levels with mutants at the top, the four-state check, the bank map, the slice through global placement (legalized without repair) with its early sign-off and floorplan and supply checks, the top synthesis with its early sign-off, the withdrawn-macro check, and every own check on a bad input; about 45 minutes on a clean checkout of a loaded machine, most of it slice synthesis and the mutants |
 | `make place picture` | the slice through detailed placement and its picture |
 | `make backend` | the slice's clock tree, routing, ECO, final database, GDS, abstract and timing views |
-| `make repair` | the slice's repair by sizing and buffering on the routed database; not yet part of `make backend`, since its detailed route stops with DRT-1231 (runs/slice-repair-routed.rst) |
+| `make repair` | the slice's repair by sizing and buffering on the routed database, routed again in full; not part of `make backend`, since its routed slice read -121.6 ps at SS (runs/slice-repair-routed.rst) |
 | `make views` | the slice's hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode) in build/adm_slice/handoff |
 | `make top-global-route`, `make top-finish`, `make top-gds` | the top's power grid, clock tree, routing and GDS |
 | `make top-check-scan-shift` | a random stream through the nine top chains, top netlist and eight slice netlists in Verilator (`top-check-scan-shift-cut` must fail) |
