@@ -5,22 +5,10 @@ set -euo pipefail
 netlist=$1
 work=$2
 root=$(cd "$(dirname "$0")/.." && pwd)
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-mkdir -p "$work/lib"
+mkdir -p "$work"
 
 # COMBINATIONAL CELL MODELS
-# Yosys builds them from the Liberty functions; flops and clock gates are in scan_cells.v.
-if [ ! -s "$work/cells.v" ]; then
-  commands=""
-  for vt in LVT RVT SLVT; do
-    for group in AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 SIMPLE_${vt}_SS_nldm_211120; do
-      zcat "$lib_dir/asap7sc7p5t_$group.lib.gz" > "$work/lib/$group.lib"
-      commands="$commands read_liberty -ignore_miss_func $work/lib/$group.lib;"
-    done
-  done
-  yosys -q -p "$commands write_verilog -noattr $work/cells.v.new"
-  mv "$work/cells.v.new" "$work/cells.v"
-fi
+"$root/scripts/cell_models.sh" "$work"
 
 # SIMULATION
 flops=$(grep -cE '^\s*SDFHx[0-9]_ASAP7_75t_[A-Z]+ ' "$netlist")

@@ -6,23 +6,11 @@ netlist=$1
 slice_netlist=$2
 work=$3
 root=$(cd "$(dirname "$0")/.." && pwd)
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${SCAN_SHIFT_THREADS:-4}
-mkdir -p "$work/lib"
+mkdir -p "$work"
 
 # COMBINATIONAL CELL MODELS
-# Yosys builds them from the Liberty functions; flops and clock gates are in scan_cells.v.
-if [ ! -s "$work/cells.v" ]; then
-  commands=""
-  for vt in LVT RVT SLVT; do
-    for group in AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 SIMPLE_${vt}_SS_nldm_211120; do
-      zcat "$lib_dir/asap7sc7p5t_$group.lib.gz" > "$work/lib/$group.lib"
-      commands="$commands read_liberty -ignore_miss_func $work/lib/$group.lib;"
-    done
-  done
-  yosys -q -p "$commands write_verilog -noattr $work/cells.v.new"
-  mv "$work/cells.v.new" "$work/cells.v"
-fi
+"$root/scripts/cell_models.sh" "$work"
 
 # SIMULATION
 # Verilator, on the same cell models as the slice's check. Icarus took 5 minutes for one slice and
@@ -32,8 +20,8 @@ top_flops=$(grep -cE '^\s*SDFHx[0-9]_ASAP7_75t_[A-Z]+ ' "$netlist")
 slice_flops=$(grep -cE '^\s*SDFHx[0-9]_ASAP7_75t_[A-Z]+ ' "$slice_netlist")
 flops=$((top_flops + 8 * slice_flops))
 echo "scan flops: $top_flops in the top, $slice_flops in each slice"
-# The top's clock tree gives some buffers the name of the net they drive, which Verilog does not
-# allow in one module, so such nets are renamed for the simulation. Cells without pins (taps,
+# A cell with the name of the net it drives is not allowed in one Verilog module, so such a net is
+# renamed for the simulation. Cells without pins (taps,
 # fill) have no model and are left out.
 python3 - "$netlist" "$work/adm_top.sim.v" <<'RENAME'
 import re
