@@ -370,6 +370,17 @@ table.
      - not run
      - die 931.8 x 313.2 um
      - 28,253
+   * - `top-backend-d09cc34 <top-backend-d09cc34.rst>`_
+     - e94d0a2, flow of d09cc34
+     - ``adm_top``
+     - GDS, flat timing and a whole sign-off run
+     - -97.2 ps
+     - -3.99 ns
+     - -27.9 ps
+     - 0
+     - 0 beyond the stock rules
+     - die 931.8 x 313.2 um
+     - 28,253
    * - `slice-repair-routed <slice-repair-routed.rst>`_
      - 66da961 and 52e878b, routed database of slice-backend-f4f227e
      - ``adm_slice``
@@ -384,6 +395,13 @@ table.
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
+
+.. figure:: adm_top_routed.png
+   :width: 600
+
+   The routed top of ``top-backend-d09cc34``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
+   the eight slices in two mirrored rows, their SRAM columns at the west and east edges, and the
+   crossbar in the spine between the rows.
 
 .. figure:: adm_slice_routed.png
    :width: 600

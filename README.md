@@ -10,19 +10,24 @@ from an asynchronous management channel. The target is ASAP7, with 80 SRAM macro
 
 ![routed adm_slice](runs/adm_slice_routed.png)
 
+![routed adm_top](runs/adm_top_routed.png)
+
 **Not signed off.** RTL freeze is declared at commit e94d0a2: the RTL of both levels and the
 specification are frozen there, and a later change goes in as an ECO. The bench has gained tests
-since. The slice has been routed to GDS, and its whole sign-off run (database of d85bc76, bench of
-1a69f51) ended SIGNOFF OPEN: 25 checks pass, and setup (-37.9 ps at SS) and slew stand in
-signoff/pending with their causes. The top meets setup and hold at global route with the routed
-slice's views. Its detailed routing, GDS and whole sign-off run are not done.
+since. Both levels have been routed to GDS. The slice's whole sign-off run (database of d85bc76,
+bench of 1a69f51) ended SIGNOFF OPEN, with setup (-37.9 ps at SS) and slew open. The top's whole
+run (flow of d09cc34, `top-backend-d09cc34`) ended SIGNOFF OPEN: 22 checks pass, DRC and LVS
+among them. Its open items are setup on the crossbar lanes after extraction (-97.2 ps), one hold
+miss, slew, IR drop (8.45% against 2%) and the chip's clock insertion and skew, each in
+signoff/pending with its figure and cause.
 
 ## Targets
 
 Each figure names its run; runs/runs.rst lists the runs with their commits. The slice figures come
 from the whole sign-off runs of the routed slice (`slice-backend-f4f227e`, flow of d85bc76, RTL
-unchanged since b17c10f), the top figures from `top-scan-2e386bf`, and the bench, mutant and
-coverage figures from `mutants-coverage` (bench of bb361d5).
+unchanged since b17c10f), the top and flat figures from `top-backend-d09cc34` (flow of d09cc34,
+checks of faf33f6), and the slice's bench, mutant and coverage figures from `mutants-coverage`
+(bench of bb361d5). The top's mutant figures are those of its whole run, with the bench of 9f5601d.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -32,16 +37,17 @@ coverage figures from `mutants-coverage` (bench of bb361d5).
 | core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | WNS -36.4 ps, TNS -0.43 ns after placement | met |
 | core clock, slice routed | 800 MHz, setup and hold at SS and FF | setup -37.9 ps at SS on 152 endpoints (TNS -1.51 ns), outputs -4.1 ps; hold met at SS and FF (sign-off) | open |
 | slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and slew open | open |
-| core clock, top | same | setup +0.5 ps, hold +10.1 ps at global route with the routed slice's views, the top's flops in scan | open (not routed) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; slack, slew, clocks, constrained, IR, mutants and the slice's level open | open |
+| core clock, top | same | setup -97.2 ps at SS on 129 endpoints (TNS -3.99 ns), hold -27.9 ps on one scan input (sign-off); flat over both levels setup -174.9 ps and hold -129.0 ps at SS | open |
 | slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 64,679 synthesized, 71,610 routed | open (planned size corrected in doc/plan.rst) |
-| top cells | planned 16,000, limit 32,000 | 28,253 at global route | met |
+| top cells | planned 16,000, limit 32,000 | 28,253 routed | met |
 | slice outline | 2:1 at 52% utilization | 220.32 x 110.16 um, 51.8% placed, 54.7% routed | met |
 | top outline | two rows of four slices, channels at most 12 um | 931.8 x 313.2 um, 9.94 um channels | met (die larger than the planned 700 x 250 um) |
-| SLVT share | at most 25% of cells | slice 20.7% routed; top 13.1% at global route | met |
-| clock insertion | at most 595 ps through the hierarchy; 280 ps slice, 240 ps top | slice 289.5 ps at SS; top 263.9 to 271.1 ps to the slice pins at global route | open (both budgets missed, no flat measure) |
-| skew | at most 100 ps over the chip | slice 53.3 ps at SS, 44.0 ps at FF | open (no flat measure) |
-| static IR drop | 1% slice, 2% top | slice 0.77% (sign-off) | open at the top |
-| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6 (scripts/check_layers.tcl) | open at the top |
+| SLVT share | at most 25% of cells | slice 20.7% routed; top 13.1% routed | met |
+| clock insertion | at most 595 ps through the hierarchy; 280 ps slice, 240 ps top | flat 680.8 ps at SS (440.0 at FF) at a top register; slice 289.5 ps alone; top 212.9 to 225.3 ps to the slice pins | open (cap and both budgets missed) |
+| skew | at most 100 ps over the chip | flat 231.4 ps at SS, 136.9 ps at FF (scripts/flat_timing.tcl); slice alone 53.3 ps | open |
+| static IR drop | 1% slice, 2% top | slice 0.77%, top 8.45% (sign-off) | open at the top |
+| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6 (scripts/check_layers.tcl), top M1 to M7 (scripts/check_top.tcl) | met |
 | mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 25 of 30 and 16 of 20; slice 28 of 30 and 19 of 20 | open at the top |
 | coverage | 90% of lines and branches | top 99.3% and 97.3%; slice 99.5% and 97.4% | met |
 | withdrawn macro fakeregfile_128x64 | in no netlist or DEF | absent from every netlist and DEF built | met |
@@ -54,14 +60,17 @@ full size (frozen at e94d0a2), the reference model and the self-checking testben
 for bit), the four-state check, coverage at both levels (also in CI), the constraints by mode, the
 kit setup without the withdrawn macro, the slice flow from synthesis to GDS and hand-off views with
 its own checks (floorplan, supply, scan shift through all eight chains, insertion and skew, SLVT
-share, layers), and the top flow through global route, with the top's own flops in scan and a shift
-through all nine top chains and the eight slices.
+share, layers), the top flow from synthesis to GDS with the top's own flops in scan, a shift
+through all nine top chains and the eight slices on the final netlists, the top's own checks
+(channels, layers, SLVT share, the 80 SRAMs) and flat timing of both levels with the chip's
+insertion and skew.
 
 Open, each listed in signoff/pending with its figure and cause: the slice's setup (the owner's
-counter update) and slew after routing, the top's mutant score, the clock insertion budgets of both
-levels, the top's detailed routing, GDS, IR drop and whole sign-off run, flat timing across the
-hierarchy, the top's scan shift on a final netlist, and the slice size against the plan.
-doc/plan.rst and runs/ record the causes.
+counter update) and slew after routing, the top's setup on the crossbar lanes and one hold miss
+after extraction, the top's slew and IR drop, the chip's clock insertion and skew, the top's
+mutant score, and the slice size against the plan. Neither level has a repair stage after detailed
+routing that holds its gains: the slice's (`make repair`) made setup worse once routed, and the top
+has none yet. doc/plan.rst and runs/ record the causes.
 
 ## Use
 
@@ -78,8 +87,10 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make repair` | the slice's repair by sizing and buffering on the routed database, routed again in full; not part of `make backend`, since its routed slice read -121.6 ps at SS (runs/slice-repair-routed.rst) |
 | `make views` | the slice's hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode) in build/adm_slice/handoff |
 | `make top-global-route`, `make top-finish`, `make top-gds` | the top's power grid, clock tree, routing and GDS |
+| `make top-check`, `make top-flat-timing` | the top's own checks on its latest database; both levels' final netlists and SPEF in sta, each mode and corner, with the chip's insertion and skew |
+| `make top-routed-picture` | the routed top drawn from its GDS |
 | `make top-check-scan-shift` | a random stream through the nine top chains, top netlist and eight slice netlists in Verilator (`top-check-scan-shift-cut` must fail) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks and each own check on its bad input (hours, outside CI) |
 | `make model` | the three Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 
