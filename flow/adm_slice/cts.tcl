@@ -182,7 +182,7 @@ proc hang {iterm below goal table} {
 
 set bypassed 0
 foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} continue
+    if {![string match *delaybuf_* [$inst getName]]} continue
     set input [[$inst findITerm A] getNet]
     set output [[output_of $inst] getNet]
     foreach iterm [$output getITerms] {
@@ -277,9 +277,10 @@ report_clock_skew -hold -digits 1
 
 # Hold only. Setup repair waits for global route: at placement 2,926 moves on the owner's counter
 # update gained 6 ps, and after the tree the first 60 moves took 9 minutes for 12 ps, so that
-# path goes back to the RTL. Hold is repaired at both corners with 15 ps to spare, which covers
-# the few ps that flat timing at the top reads worse.
-repair_timing -hold -hold_margin 15 -verbose
+# path goes back to the RTL. Hold is repaired at both corners with 8 ps to spare, which covers
+# the 4 to 6 ps that flat timing at the top reads worse. At 15 ps the crossbar inputs took up to
+# five hold buffers each, about 40 ps at FF and 175 ps at SS, of their 210 ps setup window.
+repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 estimate_parasitics -placement
 
@@ -303,6 +304,30 @@ foreach port [all_outputs] {
     }
 }
 puts "cts: $sized output drivers sized up"
+
+# INPUT DRIVERS
+# buffer_ports leaves BUFx2 on every input, and some drive 20 fF of wire to a lane register or a
+# clock gate's enable across the owner, where a gate's setup time alone grows to 90 ps.
+set sized 0
+foreach port [all_inputs] {
+    if {[get_name $port] in {clk scan_en}} continue
+    set path [find_timing_paths -from $port -path_delay max]
+    if {$path eq "" || [get_property $path slack] >= 0} continue
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        if {![string match input* [get_name $cell]]} continue
+        set cell_name [get_property $cell ref_name]
+        if {[regsub {^BUFx[234]_} $cell_name {BUFx6f_} bigger]} {
+            replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+            incr sized
+        }
+        break
+    }
+}
+puts "cts: $sized input drivers sized up"
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -30,7 +30,7 @@ repair_design -verbose
 reroute_moved $reports design
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 0 -max_iterations 50 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 reroute_moved $reports timing
 
 # An LVT twin has the SLVT cell's footprint and pins, so the routes stand.
