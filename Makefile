@@ -27,12 +27,13 @@ all: place
 
 # CONTENT DIGESTS
 # A stage depends on a digest of its inputs, which is rewritten only when their content changes, so
-# make redoes a stage on new content and never on a new date alone.
+# make redoes a stage on new content and never on a new date alone. Each make writes its own
+# temporary file, because CI runs the slice's checks as several makes at once over the same stages.
 define digest
 $(SLICE)/digest/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo '$(3)'; } > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "inputs of $(1) changed"; fi
 endef
 
 # KIT SETUP
