@@ -10,14 +10,18 @@ results=build/ci/results
 started=$SECONDS
 
 # THREADS
-# NUM_CORES is the whole share of a CI run. The bench lane takes half, and the two flow lanes a
-# quarter each.
+# NUM_CORES is the whole share of a CI run. The two flow lanes share a quarter of it and the bench
+# lane takes the rest. The slice synthesis maps the flat slice in one ABC process, so for its first
+# ten minutes the slice lane needs one core and the top lane has the others. The slice flow keeps
+# its quarter of threads, as before, so that its placement does not change.
 cores=${NUM_CORES:-14}
 flow_cores=$(( cores / 4 ))
 [ $flow_cores -ge 1 ] || flow_cores=1
-bench_jobs=$(( cores - 2 * flow_cores ))
+coverage_jobs=$(( flow_cores - 1 ))
+[ $coverage_jobs -ge 1 ] || coverage_jobs=1
+bench_jobs=$(( cores - flow_cores ))
 [ $bench_jobs -ge 1 ] || bench_jobs=1
-echo "=== $cores cores: $flow_cores for each flow lane, $bench_jobs bench jobs"
+echo "=== $cores cores: $flow_cores for the flow lanes, $bench_jobs bench jobs"
 
 step() {
   local name=$1
@@ -42,14 +46,19 @@ step() {
 step kit make kit
 
 # SLICE LANE
-# Global placement is legalized without repair for the checks that judge placed cells.
+# The early sign-off and the supply check read global placement, so they start as soon as it is
+# written, beside the legalization that the floorplan check needs. Without a placed slice the
+# three are not started, since each would rebuild the failed stage at the same time.
 GPL=build/adm_slice/place/3_1_global_place.odb
 LEGAL=build/adm_slice/place/3_1_legal.odb
 slice_lane() {
-  step slice_flow make legal NUM_CORES=$flow_cores
-  step slice_early make early CHECK_DB=$GPL
-  step slice_floorplan make check-floorplan CHECK_DB=$LEGAL
-  step slice_supply make check-supply CHECK_DB=$GPL
+  step slice_flow make global_place NUM_CORES=$flow_cores
+  grep -q '^PASS slice_flow$' $results || return
+  step slice_early make early CHECK_DB=$GPL > build/ci/slice_early.out &
+  step slice_supply make check-supply CHECK_DB=$GPL > build/ci/slice_supply.out &
+  step slice_floorplan make check-floorplan CHECK_DB=$LEGAL NUM_CORES=$flow_cores > build/ci/slice_floorplan.out &
+  wait
+  cat build/ci/slice_early.out build/ci/slice_floorplan.out build/ci/slice_supply.out
 }
 
 # TOP LANE
@@ -57,7 +66,7 @@ slice_lane() {
 top_lane() {
   step top_synth make top-synth TOP_CORES=$flow_cores
   step top_early make top-early
-  step coverage_slice signoff run signoff/adm_slice.toml --only lock,design,coverage -j $flow_cores \
+  step coverage_slice signoff run signoff/adm_slice.toml --only lock,design,coverage -j $coverage_jobs \
     --out build/ci/signoff_slice
 }
 
