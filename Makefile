@@ -127,7 +127,7 @@ early: $(CHECK_DB)
 	signoff run signoff/adm_slice.toml --early $(CHECK_DB) --out build/signoff_early_slice
 
 # Each check must fail on its bad case.
-test-checks: $(CHECK_DB)
+test-checks: $(CHECK_DB) $(SLICE)/place/3_1_global_place.odb
 	mkdir -p $(SLICE)/test
 	! scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro.v
 	! scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro.def
@@ -137,6 +137,8 @@ test-checks: $(CHECK_DB)
 	PLACED=$(CHECK_DB) DAMAGED=$(SLICE)/test/damaged.odb $(OPENROAD) -exit -no_init tests/cases/floorplan_damage.tcl
 	! PLACED=$(SLICE)/test/damaged.odb FLOW_DIR=flow/adm_slice $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	! DATABASE=$(CHECK_DB) CUT=any $(OPENROAD) -exit -no_init scripts/check_supply.tcl
+	! DATABASE=$(SLICE)/place/3_1_global_place.odb $(OPENROAD) -exit -no_init scripts/check_supply.tcl > $(SLICE)/test/supply_unlegalized.log 2>&1
+	grep -q 'PSM-0069' $(SLICE)/test/supply_unlegalized.log
 	! tclsh scripts/bank_map.tcl -bank '$$p & 3' -output $(SLICE)/test/bank_map_wrong.rst
 	rm -rf $(SLICE)/test/xcheck_rtl && cp -r rtl $(SLICE)/test/xcheck_rtl
 	patch -s -d $(SLICE)/test/xcheck_rtl -p1 < tests/cases/xcheck_unknown_last.patch

@@ -1,4 +1,5 @@
-# Every supply pin of every instance must sit on a supply net of its own kind.
+# Every supply pin of every instance must sit on a supply net of its own kind, and each supply
+# net's shapes must form one grid that reaches every cell.
 # Usage: DATABASE=FILE [CUT=INSTANCE] openroad -exit -no_init scripts/check_supply.tcl
 set database $::env(DATABASE)
 set cut [expr {[info exists ::env(CUT)] ? $::env(CUT) : ""}]
@@ -46,3 +47,10 @@ puts "check_supply: $pins supply pins, $misses not on a supply net of their kind
 if {$misses > 0} {
     exit 1
 }
+
+# GRID
+# The database must be legalized: a globally placed cell lies off its rails and fails here.
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+puts "check_supply: VDD and VSS grids connected"

@@ -46,19 +46,22 @@ step() {
 step kit make kit
 
 # SLICE LANE
-# The early sign-off and the supply check read global placement, so they start as soon as it is
-# written, beside the legalization that the floorplan check needs. Without a placed slice the
-# three are not started, since each would rebuild the failed stage at the same time.
+# The early sign-off reads global placement, so it starts as soon as that is written. Beside it the
+# placement is legalized for the floorplan check and the supply check, whose grid check needs every
+# cell on its rails. Without a placed slice none of them is started, since each would rebuild the
+# failed stage at the same time.
 GPL=build/adm_slice/place/3_1_global_place.odb
 LEGAL=build/adm_slice/place/3_1_legal.odb
 slice_lane() {
   step slice_flow make global_place NUM_CORES=$flow_cores
   grep -q '^PASS slice_flow$' $results || return
   step slice_early make early CHECK_DB=$GPL > build/ci/slice_early.out &
-  step slice_supply make check-supply CHECK_DB=$GPL > build/ci/slice_supply.out &
-  step slice_floorplan make check-floorplan CHECK_DB=$LEGAL NUM_CORES=$flow_cores > build/ci/slice_floorplan.out &
+  {
+    step slice_floorplan make check-floorplan CHECK_DB=$LEGAL NUM_CORES=$flow_cores
+    step slice_supply make check-supply CHECK_DB=$LEGAL
+  } > build/ci/slice_legal.out &
   wait
-  cat build/ci/slice_early.out build/ci/slice_floorplan.out build/ci/slice_supply.out
+  cat build/ci/slice_early.out build/ci/slice_legal.out
 }
 
 # TOP LANE

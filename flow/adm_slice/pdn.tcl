@@ -27,8 +27,8 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# The grid's connectivity is checked by scripts/check_supply.tcl once the cells are legalized on
+# its rails, where it also judges each cell's rail pins; here it was a minute of the stage.
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
 
 save_stage
