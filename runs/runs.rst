@@ -572,6 +572,18 @@ table.
      - not run
      - not run
      - not run
+   * - `ci-0087175 <ci-0087175.rst>`_
+     - 0087175
+     - CI, both levels
+     - slice lane from an empty slice folder in 1,247 s and top lane in 617 s on 3 cores, every
+       step passing, with about 1,130 s estimated at ``NUM_CORES`` 14 (not run)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 67,938
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
