@@ -9,9 +9,9 @@ cores, changed the slice lane and the share of cores between the lanes, and esti
 share from the measured parts. No CI run at ``NUM_CORES`` 14 was made for this record.
 
 Every run was held to three cores with ``taskset -c 12-14`` on a machine that was running other
-builds. Their load moved between the runs (load average 4 to 6 for the parts timed on b87f78f, 12
-to 15 for the whole slice lane of 0087175), so the same work took longer in the later runs. The
-slice synthesis, which did not change, took 641 s in the first and 703 s in the second.
+builds. Their load moved between the runs (load average 4 to 10 while the parts were timed one by
+one, 12 to 15 during the whole slice lane of 0087175), so the same work took longer in the later
+runs. The slice synthesis, which did not change, took 641 s in the first and 703 s in the second.
 
 Slice lane
 ----------
@@ -67,7 +67,7 @@ place/3_1_legal.odb             c781ee02    c781ee02
 Two makes now check the slice's stage digests at the same time. With the digest written to one
 shared file, two of five rounds of six makes at once failed (``mv: cannot stat
 'build/adm_slice/digest/synth.new'``) and started the synthesis again. Each make now writes a
-temporary file of its own, and six makes at once passed.
+temporary file of its own, and five rounds of six makes at once passed with no stage redone.
 
 Bench lane
 ----------
