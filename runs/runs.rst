@@ -561,6 +561,19 @@ table.
      - not run
      - die 931.8 x 313.2 um
      - 28,717
+   * - `slice-backend-5626008 <slice-backend-5626008.rst>`_
+     - 5626008
+     - ``adm_slice``
+     - whole sign-off run on the final database: SIGNOFF FAIL, 26 checks pass, slack open (setup
+       -21.0 ps on 5 endpoints, outputs -20.3 ps on 12 ports, hold -9.9 ps at FF on one) and
+       electrical failing only on its stale slew row; no slew miss, IR 0.86% and 0.79%
+     - -21.0 ps
+     - -0.036 ns
+     - -9.9 ps
+     - 0
+     - 0
+     - 24,270 um2, 53.4%
+     - 67,928
    * - `ci-dd11237 <ci-b15ef98.rst>`_
      - dd11237
      - CI, both levels

@@ -13,38 +13,38 @@ from an asynchronous management channel. The target is ASAP7, with 80 SRAM macro
 ## Targets
 
 **The design is not signed off.** Both levels have been routed to GDS, and the whole sign-off runs
-of both ended SIGNOFF OPEN. Each figure below names its run and the commit that made it;
+of both ended SIGNOFF OPEN or FAIL. Each figure below names its run and the commit that made it;
 runs/runs.rst lists the runs and runs/ holds their records. The routed slice figures come from
-`slice-backend-f4f227e` (flow of f4f227e, final database of d85bc76, whole run with the bench of
-1a69f51), which the rebuild `slice-backend-28cd5a7` reproduced. The routed top and flat figures
-come from `top-backend-d09cc34` (RTL of e94d0a2, flow of d09cc34, flat checks of faf33f6). The
-closure changes since then (shorter owner logic, the slice's clock tree, the top's grid, tree and
-lane trunks) have been measured at placement, the tree stage or global route only, and each row
-says so.
+`slice-backend-5626008` (RTL of f847ea0, flow of 5626008, whole sign-off run on its final
+database), which carries the shorter owner logic, the fitted RC, the slice's new clock tree and
+the routed repair stage. The routed top and flat figures still come from `top-backend-d09cc34`
+(RTL of e94d0a2, flow of d09cc34, flat checks of faf33f6). The top's closure changes (grid, tree,
+lane trunks, constant reserved bits) have been measured at placement, the tree stage or global
+route only, and each row says so.
 
 | target | specification | measured | run (commit) | status |
 |---|---|---|---|---|
 | decision latency, port to port | at most 9 cycles | exactly 9 for each of 12,008 decisions, on the RTL and on the top's synthesized netlist (48 runs); the final netlists not yet run | `mutants-fc09d71` (bench of 1cb0b91, RTL of 71d5986) | met on RTL |
 | decisions per cycle, 8 pipelines | at least 8.0 | 8.000, with eight decisions in every cycle of the 1,200-cycle window | `mutants-fc09d71` (1cb0b91) | met on RTL |
 | egress busy denials, uniform load | reported | 625 ppm (6 of 9,600 in the window) | `mutants-fc09d71` (1cb0b91) | reported |
-| core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | -2.5 ps, TNS -0.016 ns with the RTL of f847ea0 (-36.4 ps before) | `slice-place-f847ea0` (f847ea0) | met |
-| core clock, slice routed | 800 MHz, setup and hold at SS and FF | setup -37.9 ps at SS on 152 endpoints (TNS -1.51 ns), outputs -4.1 ps; hold met at SS and FF. With the RTL of f847ea0 and the tree of be95bc6, -89.1 ps at global route, the crossbar inputs worst (-67.9 ps before) | `slice-backend-f4f227e` whole run (d85bc76), `slice-grt-f5f2a54` (f5f2a54) | open |
+| core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | -35.3 ps, TNS -0.37 ns on the RC fitted to extraction (-2.5 ps on the platform's RC values) | `slice-backend-5626008` (5626008), `slice-place-f847ea0` (f847ea0) | met |
+| core clock, slice routed | 800 MHz, setup and hold at SS and FF | setup -21.0 ps at SS on 5 endpoints (TNS -0.036 ns), outputs -20.3 ps on 12 ports, hold -9.9 ps at FF on one SRAM write-data pin (-37.9 ps on 152 endpoints and outputs -4.1 ps in f4f227e) | `slice-backend-5626008` whole run (5626008) | open |
 | core clock, top | same | setup -97.2 ps at SS on 129 endpoints (TNS -3.99 ns), hold -27.9 ps on one scan input. Lane trunks at global route: every lane met, worst -24.8 ps on `enq_data` ports, on stand-in slice views | `top-backend-d09cc34` whole run (d09cc34), `top-lanes-46ab066` (46ab066) | open |
 | core clock, flat over both levels | same | setup -174.9 ps and hold -129.0 ps at SS (func), hold -125.7 ps at SS (shift) | `top-backend-d09cc34`, `make top-flat-timing` (faf33f6) | open |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and electrical open | `slice-backend-f4f227e` whole run (1a69f51) | open |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack fails, and electrical fails only on its slew row, which signoff/pending no longer holds since no pin breaks the limit | `slice-backend-5626008` whole run (5626008) | open |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; mutants, IR, slack, clocks, electrical, constrained and levels open | `top-backend-d09cc34` whole run (d09cc34) | open |
-| slew | at most 320 ps | slice 438 pins over at SS, top 927 pins over at SS (worst 610 ps). The slice's routed repair took 442 to 6 by the resizer's estimate; its route was not finished | `slice-backend-f4f227e`, `top-backend-d09cc34`, `slice-repair-extracted` (1857b11) | open |
-| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | 680.8 ps at SS (440.0 ps at FF) at a top register; slice alone 289.5 ps. Not yet routed: slice 272.0 ps at global route with the tree of be95bc6; chip 552.0 ps at SS and 379.4 ps at FF at the top's tree stage with the rebuilt register tree | `top-backend-d09cc34` flat (faf33f6), `slice-backend-f4f227e`, `slice-grt-f5f2a54`, `top-clock-62732d7` (62732d7) | open |
-| skew | at most 100 ps over the chip | 231.4 ps at SS, 136.9 ps at FF; slice alone 53.3 ps. Not yet routed: 57.4 ps at SS and 70.8 ps at FF at the top's tree stage | `top-backend-d09cc34` flat (faf33f6), `slice-backend-f4f227e`, `top-clock-62732d7` (62732d7) | open |
-| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.77%; top 8.45% on VSS, 7.84% on VDD (sign-off). The new grid traced on the placed top: 1.64% on VDD, 1.80% on VSS | `slice-backend-f4f227e`, `top-backend-d09cc34`, `top-ir-56a1119` (56a1119) | open at the top |
-| slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 64,679 synthesized and 71,610 routed (f4f227e); 67,938 synthesized with the RTL of f847ea0 | `slice-backend-f4f227e`, `slice-place-f847ea0` | open (planned size corrected in doc/plan.rst) |
+| slew | at most 320 ps | slice: none over at any corner, with the routed repair in the chain; top 927 pins over at SS (worst 610 ps) | `slice-backend-5626008` (5626008), `top-backend-d09cc34` | met at the slice, open at the top |
+| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | 680.8 ps at SS (440.0 ps at FF) at a top register; slice alone 266.9 ps at SS routed (5626008, 289.5 ps in f4f227e); chip 552.0 ps at SS and 379.4 ps at FF at the top's tree stage with the rebuilt register tree | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7) | open |
+| skew | at most 100 ps over the chip | 231.4 ps at SS, 136.9 ps at FF; slice alone 78.9 ps at SS and 58.1 ps at FF (5626008). Not yet routed: 57.4 ps at SS and 70.8 ps at FF at the top's tree stage | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7) | open |
+| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS (5626008); top 8.45% on VSS, 7.84% on VDD (sign-off). The new grid traced on the placed top: 1.64% on VDD, 1.80% on VSS | `slice-backend-5626008`, `top-backend-d09cc34`, `top-ir-56a1119` (56a1119) | open at the top |
+| slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 67,928 synthesized and 73,840 routed with the RTL of f847ea0 (64,679 and 71,610 in f4f227e) | `slice-backend-5626008` | open (planned size corrected in doc/plan.rst) |
 | top cells | planned 16,000, limit 32,000 | 28,253 routed | `top-backend-d09cc34` (d09cc34) | met |
-| slice outline | 220.32 x 110.16 um (23,790 to 24,760 um2) at 52% utilization | 24,270.5 um2, 54.7% routed with macros | `slice-backend-f4f227e` (d85bc76) | met |
+| slice outline | 220.32 x 110.16 um (23,790 to 24,760 um2) at 52% utilization | 24,270.5 um2, 56.1% routed with macros | `slice-backend-5626008` (5626008) | met |
 | top outline | at most 296,000 um2, two rows of four slices, channels at most 12 um | 931.8 x 313.2 um (291,847 um2), 9.94 um channels | `top-backend-d09cc34` (d09cc34) | met (larger than the planned 700 x 250 um) |
-| SLVT share | at most 25% of cells | slice 20.7%, top 13.1% | `slice-backend-f4f227e`, `top-backend-d09cc34` | met |
-| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6, top M1 to M7 | `slice-backend-f4f227e`, `top-backend-d09cc34` | met |
-| mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 26 of 30 and 17 of 20; slice 28 of 30 and 19 of 20. The top passes because the owner's rework took old survivor 23 out of the draw, not through a better test; survivors 9 and 18 are reached by no test within the specification | `mutants-fc09d71` (71d5986) | met, with survivors listed |
-| coverage | 90% of lines and branches | top 99.3% and 97.5%; slice 99.5% and 97.6% (bench before 1cb0b91) | `slice-place-f847ea0` (f847ea0) | met |
+| SLVT share | at most 25% of cells | slice 20.4%, top 13.1% | `slice-backend-5626008`, `top-backend-d09cc34` | met |
+| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6, top M1 to M7 | `slice-backend-5626008`, `top-backend-d09cc34` | met |
+| mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 26 of 30 and 17 of 20; slice 28 of 30 and 19 of 20 again in the whole run of 5626008 (survivors 18 and 20 of the whole draw, 105 of the control draw). The top passes because the owner's rework took old survivor 23 out of the draw, not through a better test; survivors 9 and 18 are reached by no test within the specification | `mutants-fc09d71` (71d5986) | met, with survivors listed |
+| coverage | 90% of lines and branches | top 99.3% and 97.5% (bench before 1cb0b91); slice 99.5% and 97.6% | `slice-place-f847ea0` (f847ea0), `slice-backend-5626008` (5626008) | met |
 | withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in every netlist and DEF of the slice and its hand-off, and in the top's synthesized netlist; the top's placed, final and hand-off files not yet read | `handoff-b15ef98` (b15ef98, slice rebuilt at 28cd5a7) | open until the top's files are read |
 
 ## What is closed and what is open
