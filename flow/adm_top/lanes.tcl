@@ -82,6 +82,8 @@ set index 0
 set repeaters 0
 foreach driver $lanes {
     set net [$driver getNet]
+    # insert_buffer appends the same number to the buffer's and the net's name, so the two need
+    # different stems: a net named as an instance breaks the netlist in Yosys and the SPEF in sta.
     set name [regsub -all {[\[\]]} "[[$driver getInst] getName]_[[$driver getMTerm] getName]" _]
     lassign [pin_centre $driver] source_x source_y
     set lane_y [expr {$spine_low + $margin + ($spine_high - $spine_low - 2 * $margin) * ($index + 0.5) / $row_count}]
@@ -111,7 +113,7 @@ foreach driver $lanes {
             if {![llength $beyond]} continue
             set tag [expr {$side > 0 ? "east" : "west"}]
             insert_buffer -buffer_cell $lane_repeater -net [get_nets [$net getName]] -load_pins $beyond \
-                -location [list $x $lane_y] -buffer_name lane_${name}_${tag}_$step -net_name lane_${name}_${tag}_$step
+                -location [list $x $lane_y] -buffer_name lane_${name}_${tag}_$step -net_name lane_${name}_${tag}_${step}_net
             incr repeaters
         }
     }
@@ -125,7 +127,7 @@ foreach driver $lanes {
         }
     }
     insert_buffer -buffer_cell $lane_repeater -net [get_nets [$net getName]] -load_pins $all \
-        -location [list $source_x $head_y] -buffer_name lane_${name}_head -net_name lane_${name}_head
+        -location [list $source_x $head_y] -buffer_name lane_${name}_head -net_name lane_${name}_head_net
     incr repeaters
 }
 puts "lanes: $repeaters repeaters of $lane_repeater, pitch $lane_pitch um, spine $spine_low to $spine_high um"

@@ -73,18 +73,21 @@ synthesis to GDS with the top's own flops in scan, a shift through all nine top 
 eight slices on the final netlists, the top's own checks (channels, layers, SLVT share, the 80
 SRAMs) and flat timing of both levels with the chip's insertion and skew.
 
-Open, each listed in signoff/pending with its figure and cause: the slice's setup and slew after
-routing, the top's setup on the crossbar lanes and one hold miss after extraction, the top's slew
-and IR drop, the top's reserved `dec_data` bits (driven as constants since 6577ad2, not yet judged
-by a whole run), the chip's clock insertion and skew, and the slice size against the plan. The
-fixes for most of them are in the flow and were measured before routing: the owner's logic at
-placement, the slice's tree at global route (where it moved the worst path to the crossbar
-inputs), the top's grid at placement, its register tree at the tree stage and its lane trunks at
-global route. The top rebuilt with the new grid and register tree reached the first pass of detailed
-routing (`top-route-6af1155`). Neither level yet has a repair stage after detailed routing that has been judged
-after extraction. The estimates of the slice's placement and global route were fitted to its
-extraction (`slice-rc-correlation`); the top's are not yet. doc/plan.rst,
-doc/design_review.rst and runs/ record the causes. doc/integration.rst gives what chip integration
+Open, each listed in signoff/pending with its figure and cause: the slice's last setup, output and
+hold misses after routing (all within 21 ps, on 18 endpoints), the top's setup on the crossbar
+lanes and one hold miss after extraction, the top's slew and IR drop, the top's reserved
+`dec_data` bits (driven as constants since 6577ad2, not yet judged by a whole run), the chip's
+clock insertion and skew, and the slice size against the plan. The slice's fixes have been routed
+together and judged by a whole sign-off run (`slice-backend-5626008`): the owner's logic, the
+fitted RC, the clock tree with every balancer delay buffer taken out and an 8 ps hold margin, and
+the routed repair, which took the slice's slew misses from 438 pins to none. The top's fixes were
+measured before routing on the routed slice: its grid at placement, its register tree at the tree
+stage and its lane trunks at global route. A top with all of them was routed to no violation on
+stand-in slice views (`top-route-standin-5626008`), but no top has yet been routed on the slice
+of 5626008. The top has no repair stage after detailed routing in its chain yet. The estimates of
+the slice's placement and global route were fitted to its extraction (`slice-rc-correlation`);
+the top's are not yet. doc/plan.rst, doc/design_review.rst and runs/ record the causes.
+doc/integration.rst gives what chip integration
 needs, with every open item and its figure.
 
 ## Use
