@@ -574,6 +574,18 @@ table.
      - 0
      - 24,270 um2, 53.4%
      - 67,928
+   * - `top-route-standin-5626008 <top-route-standin-5626008.rst>`_
+     - 5626008, slice's placed abstract and stand-in views
+     - ``adm_top``
+     - final database, extracted, after five detailed route passes to no violation; lane
+       trunks, new grid and register tree; no GDS and no sign-off run
+     - -64.7 ps
+     - -18.98 ns
+     - -10.5 ps
+     - 0
+     - not run
+     - die 931.8 x 313.2 um
+     - 27,003
    * - `ci-dd11237 <ci-b15ef98.rst>`_
      - dd11237
      - CI, both levels
