@@ -584,6 +584,18 @@ table.
      - not run
      - not run
      - 67,938
+   * - `mutants-slice-62016ef <mutants-slice-62016ef.rst>`_
+     - 62016ef
+     - ``adm_slice`` RTL
+     - the three survivors of the slice's mutant check (18, 20, 105) traced to conditions that no
+       input reaches, all three equivalent, with the bench unchanged and no simulation run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
