@@ -93,15 +93,26 @@ survivor    condition that reaches it      holds within the specification    res
 105         idle bank 3 writes a new value no, it rewrites word 0 unchanged  equivalent
 ==========  =============================  ================================  ==================
 
-The mutant figures stay at 28 of 30 and 19 of 20, as in the sign-off run, and the three survivors
-can be counted as proved equivalent by this reasoning.
+The mutant figures stay at 28 of 30 and 19 of 20, as in the sign-off run. The three survivors
+rest on this reasoning, and the simulation counts below leave one question open.
 
 Open
 ----
 
-Two scratch simulations of the bench were started to back the reasoning with counts: one with
-monitors on ``release_full``, the largest release sum and double stage picks in the unmutated
-owner, and one with ``read_en[3]`` stuck at 1 by hand in every slice, counting extra accesses whose
-write differs from the word. Built with two C++ compile jobs, neither Verilator build finished in
-the time available, so neither ran and the reasoning above has no simulation evidence behind it.
-The whole mutant check was not repeated.
+Two scratch builds of the bench were made to back the reasoning with counts, each with the
+Verilator flags of the sign-off bench at ``-O0``. The first adds monitors to the unmutated owner,
+counting bank 2 updates with ``release_full`` high, the largest held plus arrived sum, and cycles
+with a lane picked in two stages of one bank. All twelve runs passed on it, and ``u_slice_0``
+printed, for every run::
+
+   WATCH adm_tb.dut.u_slice_0.u_owner bank2_ops=317 release_full=1 max_release=2097150 double_pick=1
+
+(with ``bank2_ops`` between 1 and 736 by run). Each condition was therefore seen exactly once per
+run, with a sum of 2^21 - 2, which is two all-ones 20-bit words. That fits the random initial
+state of the flops at the first edges of the simulation, before the bench's reset has cleared
+``op_valid``, but the monitor did not record the cycle, so this is not confirmed. It must be
+settled, by printing the cycle of each event, before the reasoning above is taken as proved.
+
+The second build, with ``read_en[3]`` stuck at 1 by hand in every slice and a count of extra
+accesses whose write differs from the word, did not finish compiling in the time available and
+was not run. The whole mutant check was not repeated.
