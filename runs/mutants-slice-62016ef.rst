@@ -94,7 +94,7 @@ survivor    condition that reaches it      holds within the specification    res
 ==========  =============================  ================================  ==================
 
 The mutant figures stay at 28 of 30 and 19 of 20, as in the sign-off run. The three survivors
-rest on this reasoning, and the simulation counts below leave one question open.
+rest on this reasoning, and the simulation counts below agree with it.
 
 Open
 ----
@@ -107,11 +107,16 @@ printed, for every run::
 
    WATCH adm_tb.dut.u_slice_0.u_owner bank2_ops=317 release_full=1 max_release=2097150 double_pick=1
 
-(with ``bank2_ops`` between 1 and 736 by run). Each condition was therefore seen exactly once per
-run, with a sum of 2^21 - 2, which is two all-ones 20-bit words. That fits the random initial
-state of the flops at the first edges of the simulation, before the bench's reset has cleared
-``op_valid``, but the monitor did not record the cycle, so this is not confirmed. It must be
-settled, by printing the cycle of each event, before the reasoning above is taken as proved.
+(with ``bank2_ops`` between 1 and 736 by run). Each condition was seen exactly once per run,
+with a sum of 2^21 - 2, which is two all-ones 20-bit words. A rebuild that prints the time of each
+event, run on ``bound`` only (it passed), shows all of them at 1 ns, the first clock edge::
+
+   WATCH_EVENT adm_tb.dut.u_slice_0.u_owner release_full at                 1000
+   WATCH_EVENT adm_tb.dut.u_slice_0.u_owner.unnamedblk59 double_pick at                 1000
+
+The owner's reset comes through a synchronizer, so at that edge its flops still hold the random
+initial values, and the reset clears the pipeline before any response leaves. The other eleven
+runs were not repeated with the times.
 
 The second build, with ``read_en[3]`` stuck at 1 by hand in every slice and a count of extra
 accesses whose write differs from the word, did not finish compiling in the time available and

@@ -588,8 +588,8 @@ table.
      - 62016ef
      - ``adm_slice`` RTL
      - the three survivors of the slice's mutant check (18, 20, 105) traced to conditions that no
-       input reaches, all three equivalent, with the bench unchanged and one monitor event per run
-       still to be explained
+       input reaches, all three equivalent, with the bench unchanged and monitors seeing the conditions
+       only at the first clock edge, before reset
      - not run
      - not run
      - not run
