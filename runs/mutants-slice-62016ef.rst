@@ -114,9 +114,9 @@ event, run on ``bound`` only (it passed), shows all of them at 1 ns, the first c
    WATCH_EVENT adm_tb.dut.u_slice_0.u_owner release_full at                 1000
    WATCH_EVENT adm_tb.dut.u_slice_0.u_owner.unnamedblk59 double_pick at                 1000
 
-The owner's reset comes through a synchronizer, so at that edge its flops still hold the random
-initial values, and the reset clears the pipeline before any response leaves. The other eleven
-runs were not repeated with the times.
+This is most likely the random initial state of the flops before the owner's reset takes hold,
+but the reset path to the owner was not traced to confirm it. The other eleven runs were not
+repeated with the times.
 
 The second build, with ``read_en[3]`` stuck at 1 by hand in every slice and a count of extra
 accesses whose write differs from the word, did not finish compiling in the time available and
