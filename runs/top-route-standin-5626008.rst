@@ -59,7 +59,49 @@ and sign-off. The first pass of ``top-route-6af1155`` had ended at 15,696. The r
 placed abstract that this top was routed against, so the merged layout may hold shorts there that
 only a DRC run on it would show.
 
-FLAT_RESULTS_PLACEHOLDER
+Netlist names
+-------------
+
+This is the first routed top with the lane trunks, and its final netlist declared 4,227 lane nets
+under the names of their own repeaters, since ``insert_buffer`` appends the same number to both.
+Sign-off's IR check stopped on it in Yosys:
+
+::
+
+   ERROR ir           0 of 1 items passed, 159 s
+           error run: yosys exited with 1: .../layout/final.v:107441: ERROR: Failed to detect width for identifier \lane_u_slice_0_xbar_enq_data_4__head2970!
+
+and the flat check could not annotate 412,354 SPEF pins on those nets. The flow now gives the nets
+names of their own (080dc57). For the checks below, the final database of this run was written
+again by a scratch script with the 4,227 nets renamed and extracted anew (setup -64.7 ps, TNS
+-19.25 ns, hold -10.5 ps, as before), after which the flat check annotated every pin.
+
+Flat over the chip
+------------------
+
+``make top-flat-timing`` read this top's renamed final netlist and SPEF with the final netlist
+and SPEF of ``slice-backend-5626008``, so this check sees the real slice. Linking and annotating
+took 558 s a session. The functional mode at SS finished before the session ended:
+
+::
+
+   FLAT func slow chip clock clk: 54682 sinks, insertion 533.5 ps at u_pool_unit/size_q[30]$_DFF_P_/CLK, skew 115.8 ps (earliest u_slice_0/u_owner/g_queue[0].g_slot[3].key[5]$_DFF_P_/CLK)
+   FLAT MISS func slow clock clk: skew 115.8 ps over 100 ps
+   FLAT func slow setup WNS -29.4 ps, TNS -1354.3 ps, hold WNS 15.4 ps
+
+=========================  ====================================  ====================================
+func, SS                   ``top-backend-d09cc34`` (flat)        this top with the slice of 5626008
+=========================  ====================================  ====================================
+chip insertion             680.8 ps                              533.5 ps (595 ps allowed)
+chip skew                  231.4 ps                              115.8 ps (100 ps allowed)
+setup WNS                  -174.9 ps                             -29.4 ps, TNS -1.35 ns
+hold WNS                   -129.0 ps                             +15.4 ps
+=========================  ====================================  ====================================
+
+The top's registers arrive at 477.6 to 533.5 ps (late) and the slices' at 417.7 to 493.0 ps, so
+the register tree built against a 245 ps stand-in sits about 30 ps late on the real slice. The
+earliest sink is a slot-gated register in slice 0, the slice's own earliest (188.0 ps alone). The
+shift mode and the FF corner were still running when the session ended and have no result.
 
 Open
 ----

@@ -30,12 +30,12 @@ route only, and each row says so.
 | core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | -35.3 ps, TNS -0.37 ns on the RC fitted to extraction (-2.5 ps on the platform's RC values) | `slice-backend-5626008` (5626008), `slice-place-f847ea0` (f847ea0) | met |
 | core clock, slice routed | 800 MHz, setup and hold at SS and FF | setup -21.0 ps at SS on 5 endpoints (TNS -0.036 ns), outputs -20.3 ps on 12 ports, hold -9.9 ps at FF on one SRAM write-data pin (-37.9 ps on 152 endpoints and outputs -4.1 ps in f4f227e) | `slice-backend-5626008` whole run (5626008) | open |
 | core clock, top | same | setup -97.2 ps at SS on 129 endpoints (TNS -3.99 ns), hold -27.9 ps on one scan input. Lane trunks at global route: every lane met, worst -24.8 ps on `enq_data` ports, on stand-in slice views | `top-backend-d09cc34` whole run (d09cc34), `top-lanes-46ab066` (46ab066) | open |
-| core clock, flat over both levels | same | setup -174.9 ps and hold -129.0 ps at SS (func), hold -125.7 ps at SS (shift) | `top-backend-d09cc34`, `make top-flat-timing` (faf33f6) | open |
+| core clock, flat over both levels | same | setup -174.9 ps and hold -129.0 ps at SS (func), hold -125.7 ps at SS (shift). The top of `top-route-standin-5626008` (routed on stand-in views) with the routed slice of 5626008 reads setup -29.4 ps and hold +15.4 ps at SS (func); shift and FF not finished | `top-backend-d09cc34`, `make top-flat-timing` (faf33f6), `top-route-standin-5626008` (5626008) | open |
 | slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack fails, and electrical fails only on its slew row, which signoff/pending no longer holds since no pin breaks the limit | `slice-backend-5626008` whole run (5626008) | open |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; mutants, IR, slack, clocks, electrical, constrained and levels open | `top-backend-d09cc34` whole run (d09cc34) | open |
 | slew | at most 320 ps | slice: none over at any corner, with the routed repair in the chain; top 927 pins over at SS (worst 610 ps) | `slice-backend-5626008` (5626008), `top-backend-d09cc34` | met at the slice, open at the top |
-| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | 680.8 ps at SS (440.0 ps at FF) at a top register; slice alone 266.9 ps at SS routed (5626008, 289.5 ps in f4f227e); chip 552.0 ps at SS and 379.4 ps at FF at the top's tree stage with the rebuilt register tree | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7) | open |
-| skew | at most 100 ps over the chip | 231.4 ps at SS, 136.9 ps at FF; slice alone 78.9 ps at SS and 58.1 ps at FF (5626008). Not yet routed: 57.4 ps at SS and 70.8 ps at FF at the top's tree stage | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7) | open |
+| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | 680.8 ps at SS (440.0 ps at FF) at a top register; slice alone 266.9 ps at SS routed (5626008, 289.5 ps in f4f227e); chip 552.0 ps at SS and 379.4 ps at FF at the top's tree stage with the rebuilt register tree; the stand-in-built top of 5626008 flat with the routed slice of 5626008: 533.5 ps at SS | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7), `top-route-standin-5626008` (5626008) | open |
+| skew | at most 100 ps over the chip | 231.4 ps at SS, 136.9 ps at FF; slice alone 78.9 ps at SS and 58.1 ps at FF (5626008). Not yet routed: 57.4 ps at SS and 70.8 ps at FF at the top's tree stage. The stand-in-built top of 5626008 flat with the routed slice of 5626008: 115.8 ps at SS. | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7), `top-route-standin-5626008` (5626008) | open |
 | static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS (5626008); top 8.45% on VSS, 7.84% on VDD (sign-off). The new grid traced on the placed top: 1.64% on VDD, 1.80% on VSS | `slice-backend-5626008`, `top-backend-d09cc34`, `top-ir-56a1119` (56a1119) | open at the top |
 | slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 67,928 synthesized and 73,840 routed with the RTL of f847ea0 (64,679 and 71,610 in f4f227e) | `slice-backend-5626008` | open (planned size corrected in doc/plan.rst) |
 | top cells | planned 16,000, limit 32,000 | 28,253 routed | `top-backend-d09cc34` (d09cc34) | met |
