@@ -103,6 +103,13 @@ the register tree built against a 245 ps stand-in sits about 30 ps late on the r
 earliest sink is a slot-gated register in slice 0, the slice's own earliest (188.0 ps alone). The
 shift mode and the FF corner were still running when the session ended and have no result.
 
+IR drop
+-------
+
+``signoff run signoff/adm_top.toml --only lock,ir -j 4`` on the renamed final database, with the
+slice's final views, finished VSS before the session ended: 0.38% (2.65 mV worst), against 8.45%
+on the old grid in ``top-backend-d09cc34``. VDD was still running, so the check has no verdict.
+
 Open
 ----
 

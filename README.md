@@ -36,7 +36,7 @@ route only, and each row says so.
 | slew | at most 320 ps | slice: none over at any corner, with the routed repair in the chain; top 927 pins over at SS (worst 610 ps) | `slice-backend-5626008` (5626008), `top-backend-d09cc34` | met at the slice, open at the top |
 | clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | 680.8 ps at SS (440.0 ps at FF) at a top register; slice alone 266.9 ps at SS routed (5626008, 289.5 ps in f4f227e); chip 552.0 ps at SS and 379.4 ps at FF at the top's tree stage with the rebuilt register tree; the stand-in-built top of 5626008 flat with the routed slice of 5626008: 533.5 ps at SS | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7), `top-route-standin-5626008` (5626008) | open |
 | skew | at most 100 ps over the chip | 231.4 ps at SS, 136.9 ps at FF; slice alone 78.9 ps at SS and 58.1 ps at FF (5626008). Not yet routed: 57.4 ps at SS and 70.8 ps at FF at the top's tree stage. The stand-in-built top of 5626008 flat with the routed slice of 5626008: 115.8 ps at SS. | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7), `top-route-standin-5626008` (5626008) | open |
-| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS (5626008); top 8.45% on VSS, 7.84% on VDD (sign-off). The new grid traced on the placed top: 1.64% on VDD, 1.80% on VSS | `slice-backend-5626008`, `top-backend-d09cc34`, `top-ir-56a1119` (56a1119) | open at the top |
+| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS (5626008); top 8.45% on VSS, 7.84% on VDD (sign-off). The new grid traced on the placed top: 1.64% on VDD, 1.80% on VSS; sign-off's analysis of the routed top of `top-route-standin-5626008`: 0.38% on VSS, VDD not finished | `slice-backend-5626008`, `top-backend-d09cc34`, `top-ir-56a1119` (56a1119) | open at the top |
 | slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 67,928 synthesized and 73,840 routed with the RTL of f847ea0 (64,679 and 71,610 in f4f227e) | `slice-backend-5626008` | open (planned size corrected in doc/plan.rst) |
 | top cells | planned 16,000, limit 32,000 | 28,253 routed | `top-backend-d09cc34` (d09cc34) | met |
 | slice outline | 220.32 x 110.16 um (23,790 to 24,760 um2) at 52% utilization | 24,270.5 um2, 56.1% routed with macros | `slice-backend-5626008` (5626008) | met |
