@@ -6,7 +6,7 @@ BACKEND_COMMON := flow/adm_slice/common.tcl flow/adm_slice/backend.tcl $(KIT)/ma
 run_slice_stage = mkdir -p $(dir $(3)) && $(STAGE_ENV) INPUT=$(2) OUTPUT=$(3) \
 	$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/$(1).tcl 2>&1 | tee $(basename $(3)).log
 
-.PHONY: cts global_route detail_route repair eco finish gds backend rc-correlation routed-picture check-clock-tree check-vt-share check-layers check-scan-shift test-backend-checks
+.PHONY: cts global_route detail_route repair eco eco-rounds finish gds backend rc-correlation routed-picture check-clock-tree check-vt-share check-layers check-scan-shift test-backend-checks
 
 # CLOCK TREE
 # The placed database is hashed but is no prerequisite, so no back-end target starts synthesis or
@@ -14,8 +14,8 @@ run_slice_stage = mkdir -p $(dir $(3)) && $(STAGE_ENV) INPUT=$(2) OUTPUT=$(3) \
 $(SLICE)/digest/cts: FORCE
 	@test -s $(PLACED) || { echo "$(PLACED) is missing: run make place first"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(PLACED) flow/adm_slice/cts.tcl $(BACKEND_COMMON) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of cts changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(PLACED) flow/adm_slice/cts.tcl $(BACKEND_COMMON) > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of cts changed"; fi
 
 $(SLICE)/cts/4_cts.odb: $(SLICE)/digest/cts
 	$(call run_slice_stage,cts,$(PLACED),$@)
@@ -51,37 +51,79 @@ $(SLICE)/route/5_3_repair_placed.odb: $(SLICE)/digest/repair
 
 # The route can stop with DRT-1231 on a pin that the repair never touched. Each such pin's net
 # then loses its wire as well, and the route starts again, three times at most.
-REPAIR_STOPS := $(SLICE)/route/5_3_repair.stops
+# route_repaired: (1) repaired and placed database, (2) routed database.
+define route_repaired
+	rm -f $(basename $(2)).stops
+	export STOPS=$(basename $(2)).stops; for attempt in 1 2 3; do \
+		if $(call run_slice_stage,repair_route,$(1),$(2)); then exit 0; fi; \
+		cp $(basename $(2)).log $(basename $(2)).attempt$$attempt.log; \
+		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(basename $(2)).log > $(basename $(2)).stops.new; \
+		test -s $(basename $(2)).stops.new || exit 1; \
+		cat $(basename $(2)).stops.new >> $(basename $(2)).stops; rm $(basename $(2)).stops.new; \
+	done; exit 1
+endef
+
 $(eval $(call digest,repair_route,$(SLICE)/route/5_3_repair_placed.odb flow/adm_slice/repair_route.tcl $(BACKEND_COMMON)))
 $(SLICE)/route/5_3_repair.odb: $(SLICE)/digest/repair_route
-	rm -f $(REPAIR_STOPS)
-	export STOPS=$(REPAIR_STOPS); for attempt in 1 2 3; do \
-		if $(call run_slice_stage,repair_route,$(SLICE)/route/5_3_repair_placed.odb,$@); then exit 0; fi; \
-		cp $(basename $@).log $(basename $@).attempt$$attempt.log; \
-		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(basename $@).log > $(REPAIR_STOPS).new; \
-		test -s $(REPAIR_STOPS).new || exit 1; \
-		cat $(REPAIR_STOPS).new >> $(REPAIR_STOPS); rm $(REPAIR_STOPS).new; \
-	done; exit 1
+	$(call route_repaired,$(SLICE)/route/5_3_repair_placed.odb,$@)
 
 # ECO ON THE ROUTED DATABASE
 # The last setup misses are repaired on extracted parasitics by VT swaps, which keep every route.
-# ECO_INPUT is the repaired slice once its route holds after extraction; until then the chain
-# runs from the detailed route.
-ECO_INPUT ?= $(SLICE)/route/5_2_route.odb
+# ECO_INPUT is the repaired slice, whose route held after extraction in slice-backend-5626008;
+# the detailed route can stand in for it to judge the ECO alone.
+ECO_INPUT ?= $(SLICE)/route/5_3_repair.odb
 $(eval $(call digest,eco,$(ECO_INPUT) flow/adm_slice/eco.tcl flow/adm_slice/eco_apply.tcl $(BACKEND_COMMON)))
 $(SLICE)/route/5_3_eco.odb: $(SLICE)/digest/eco
 	$(call run_slice_stage,eco,$(ECO_INPUT),$(SLICE)/route/5_3_eco_analysis.swaps)
 	$(call run_slice_stage,eco_apply,$(ECO_INPUT),$@)
 
+# ROUNDS OF USEFUL SKEW AND HOLD AFTER THE ECO
+# The VT swaps speed up short paths too, and the ECO's hold round can only slow a cell that has a
+# slower twin: in slice-backend-5626008 one SRAM write-data pin kept -9.9 ps at FF behind an RVT
+# flop and an RVT NOR2. A round reads the extraction of its input, gives the flops of the last
+# setup misses their clock one buffer later where their other paths allow it (skew.tcl), runs the
+# repair stage on the extraction of that, where it buffers the hold misses, and routes the changed
+# nets as before. Its slew repair splits loads, which sped up two scan paths past their hold after
+# the route of the first round (-2.7 and -1.0 ps at FF), so a second round follows, which reads
+# the first one's routed extraction.
+# eco_round: (1) round's name, (2) input database, (3) output database.
+define eco_round
+$$(eval $$(call digest,$(1)_input_parasitics,$(2) flow/adm_slice/extract.tcl flow/adm_slice/common.tcl))
+$(basename $(3))_input.spef: $$(SLICE)/digest/$(1)_input_parasitics
+	$$(call run_slice_stage,extract,$(2),$$@)
+
+$$(eval $$(call digest,$(1)_skew,$(2) $(basename $(3))_input.spef flow/adm_slice/skew.tcl $$(BACKEND_COMMON)))
+$(basename $(3))_skew.odb: $$(SLICE)/digest/$(1)_skew
+	mkdir -p $$(@D) && $$(STAGE_ENV) SPEF=$(basename $(3))_input.spef INPUT=$(2) OUTPUT=$$@ \
+		$$(OPENROAD) -exit -no_init -threads $$(BACKEND_CORES) flow/adm_slice/skew.tcl 2>&1 | tee $$(basename $$@).log
+
+$$(eval $$(call digest,$(1)_skew_parasitics,$(basename $(3))_skew.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl))
+$(basename $(3))_skew.spef: $$(SLICE)/digest/$(1)_skew_parasitics
+	$$(call run_slice_stage,extract,$(basename $(3))_skew.odb,$$@)
+
+$$(eval $$(call digest,$(1)_repair,$(basename $(3))_skew.odb $(basename $(3))_skew.spef flow/adm_slice/repair.tcl $$(BACKEND_COMMON),$$(SLEW_MARGIN)))
+$(basename $(3))_placed.odb: $$(SLICE)/digest/$(1)_repair
+	$$(STAGE_ENV) SLEW_MARGIN=$$(SLEW_MARGIN) SPEF=$(basename $(3))_skew.spef INPUT=$(basename $(3))_skew.odb OUTPUT=$$@ \
+		$$(OPENROAD) -exit -no_init -threads $$(BACKEND_CORES) flow/adm_slice/repair.tcl 2>&1 | tee $$(basename $$@).log
+
+$$(eval $$(call digest,$(1)_route,$(basename $(3))_placed.odb flow/adm_slice/repair_route.tcl $$(BACKEND_COMMON)))
+$(3): $$(SLICE)/digest/$(1)_route
+	$$(call route_repaired,$(basename $(3))_placed.odb,$$@)
+endef
+
+$(eval $(call eco_round,round1,$(SLICE)/route/5_3_eco.odb,$(SLICE)/route/5_4_round1.odb))
+$(eval $(call eco_round,round2,$(SLICE)/route/5_4_round1.odb,$(SLICE)/route/5_5_round2.odb))
+
 global_route: $(SLICE)/route/5_1_grt.odb
 detail_route: $(SLICE)/route/5_2_route.odb
 repair: $(SLICE)/route/5_3_repair.odb
 eco: $(SLICE)/route/5_3_eco.odb
+eco-rounds: $(SLICE)/route/5_5_round2.odb
 
 # FINAL DATABASE, NETLIST AND SPEF
-$(eval $(call digest,finish,$(SLICE)/route/5_3_eco.odb flow/adm_slice/finish.tcl $(BACKEND_COMMON)))
+$(eval $(call digest,finish,$(SLICE)/route/5_5_round2.odb flow/adm_slice/finish.tcl $(BACKEND_COMMON)))
 $(SLICE)/final/6_final.odb: $(SLICE)/digest/finish
-	$(call run_slice_stage,finish,$(SLICE)/route/5_3_eco.odb,$@)
+	$(call run_slice_stage,finish,$(SLICE)/route/5_5_round2.odb,$@)
 
 $(SLICE)/final/6_final.def $(SLICE)/final/6_final.v $(SLICE)/final/6_final.spef: $(SLICE)/final/6_final.odb
 

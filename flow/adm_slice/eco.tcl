@@ -66,6 +66,33 @@ foreach net [$block getNets] {
         lappend held [list $net $wire]
     }
 }
+# LAUNCH AND CAPTURE FLOPS
+# The resizer leaves every scan flop alone (SDF* is dont_use, since the flow maps plain flops and
+# swaps in the scan twins itself), and the routed slice's last misses start on an SDFHx1 in LVT or
+# RVT whose QN drives 13 to 23 fF: the port's inverter or the first gate, and the next scan input.
+# The SLVT twin shares footprint and pins and is about 27 ps faster there at SS (CLK to QN at
+# 20 fF: 162 ps rising in LVT, 135 ps in SLVT). Each flop that starts or ends a path within the
+# margin goes to its SLVT twin before the resizer swaps the logic; hold is repaired after.
+proc swap_path_flops {margin} {
+    set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    set chosen [dict create]
+    foreach end $ends {
+        foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+            if {[catch {get_cells -of_objects $pin} inst] || $inst eq ""} continue
+            set cell [get_property $inst ref_name]
+            if {[string match SDFH* $cell] && [regsub {_ASAP7_75t_(L|R)$} $cell {_ASAP7_75t_SL} twin]} {
+                dict set chosen [get_full_name $inst] $twin
+            }
+        }
+    }
+    dict for {name twin} $chosen {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    }
+    puts "eco: [llength $ends] endpoints within $margin ps, [dict size $chosen] flops to their SLVT twin"
+}
+swap_path_flops 5.0
+report_backend_timing "after flop swap"
+
 # Pin swaps are skipped because only the masters go to eco_apply.tcl.
 repair_timing -setup -sequence vt_swap -skip_pin_swap -repair_tns 100 -max_iterations 200 -verbose
 
@@ -164,3 +191,4 @@ foreach corner [backend_corners] {
 }
 report_vt_share "eco"
 write_swaps $::env(OUTPUT)
+

@@ -11,8 +11,8 @@ TOP_MACROS ?= fakeregfile_64x64 fakeram_256x64
 define top_digest
 $(TOP)/digest/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of top $(1) changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo '$(3)'; } > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "inputs of top $(1) changed"; fi
 endef
 
 # SYNTHESIS
@@ -53,8 +53,8 @@ SLICE_LEF := $(if $(wildcard $(SLICE_ROUTED_LEF)),$(SLICE_ROUTED_LEF),$(SLICE_PL
 $(TOP)/digest/abstract: flow/adm_top/abstract.tcl FORCE
 	@test -s $(SLICE_PLACED) || { echo "$(SLICE_PLACED) is missing: run the slice flow first"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(SLICE_PLACED) flow/adm_top/abstract.tcl > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of top abstract changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(SLICE_PLACED) flow/adm_top/abstract.tcl > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of top abstract changed"; fi
 
 $(SLICE_PLACED_LEF): $(TOP)/digest/abstract
 	mkdir -p $(@D)
@@ -128,8 +128,8 @@ TOP_PLACED := $(TOP)/place/3_place.odb
 $(TOP)/digest/pdn: FORCE
 	@test -s $(TOP_PLACED) || { echo "$(TOP_PLACED) is missing: run make top-place first"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(TOP_PLACED) flow/adm_top/pdn.tcl flow/adm_top/common.tcl > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of top pdn changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(TOP_PLACED) flow/adm_top/pdn.tcl flow/adm_top/common.tcl > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of top pdn changed"; fi
 
 $(TOP)/pdn/3_pdn.odb: $(TOP)/digest/pdn
 	$(call run_backend_stage,pdn,$(TOP_PLACED),$@)
