@@ -134,10 +134,18 @@ the six timing runs of two modes and three corners in one round of 51 s at the f
 two audits, which run one after the other, 175 s. The bench lane then sets the time, through the
 sign-off's own steps before the first mutant, and CI stays near 19 minutes.
 
+Clean checkout
+--------------
+
+The CI run that the landing of 98fac5f started on a clean checkout, with these lanes, passed in
+1,185 s (19.75 minutes). That is the only whole CI run of this configuration; its machine's load
+and core count are not known to this record.
+
 Not measured
 ------------
 
-- No CI run at ``NUM_CORES`` 14, idle or loaded. The full-share figures above are estimates.
+- No CI run at ``NUM_CORES`` 14 on this machine, idle or loaded. The figures per lane above are
+  estimates; the whole run above is the landing's.
 - The grid check was run on the legalized slice of CI, not on the detail-placed or routed slice.
   The full flow no longer runs it, and the sign-off's grid check judges the routed slice.
 - ``make test-checks`` as a whole needs the detail-placed slice and was not run. Its new lines

@@ -586,6 +586,31 @@ table.
      - not run
      - die 931.8 x 313.2 um
      - 27,003
+   * - `slice-eco-4657c1b <slice-eco-4657c1b.rst>`_
+     - 4657c1b, route and repair of 5626008
+     - ``adm_slice``
+     - ECO with 188 flops to SLVT, two rounds of useful skew and hold repair, each routed;
+       whole sign-off run: SIGNOFF PASS, 28 checks pass
+     - +0.15 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 24,270 um2, 56.1%
+     - 67,928
+   * - `top-backend-41f9d1c <top-backend-41f9d1c.rst>`_
+     - 41f9d1c, the routed slice's views of 5626008
+     - ``adm_top``
+     - final database, extracted, eight detailed route passes to no violation; the whole
+       sign-off run killed for memory, its checks on the routed top run with ``--only``: only
+       slew open; flat timing met in func at SS and FF
+     - +20.6 ps
+     - 0
+     - +2.9 ps
+     - 0
+     - not run
+     - die 931.8 x 313.2 um
+     - 28,053
    * - `ci-dd11237 <ci-b15ef98.rst>`_
      - dd11237
      - CI, both levels
@@ -629,14 +654,14 @@ with scan, less the ten macros. The area column gives the die and the utilizatio
 .. figure:: adm_top_routed.png
    :width: 600
 
-   The routed top of ``top-backend-d09cc34``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
+   The routed top of ``top-backend-41f9d1c``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
    the eight slices in two mirrored rows, their SRAM columns at the west and east edges, and the
    crossbar in the spine between the rows.
 
 .. figure:: adm_slice_routed.png
    :width: 600
 
-   The routed slice of ``slice-backend-f4f227e``, 220.32 x 110.16 um, with its fill.
+   The routed slice of ``slice-eco-4657c1b``, 220.32 x 110.16 um, with its fill.
 
 .. figure:: adm_slice_place.png
    :width: 600
