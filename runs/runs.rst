@@ -603,7 +603,7 @@ table.
      - ``adm_top``
      - final database, extracted, eight detailed route passes to no violation; the whole
        sign-off run killed for memory, its checks on the routed top run with ``--only``: only
-       slew open; flat timing met in func at SS and FF
+       slew open; flat timing met in both modes at SS and FF
      - +20.6 ps
      - 0
      - +2.9 ps

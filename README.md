@@ -12,15 +12,15 @@ from an asynchronous management channel. The target is ASAP7, with 80 SRAM macro
 
 ## Targets
 
-**The design is not signed off.** Both levels have been routed to GDS, and the whole sign-off runs
-of both ended SIGNOFF OPEN or FAIL. Each figure below names its run and the commit that made it;
-runs/runs.rst lists the runs and runs/ holds their records. The routed slice figures come from
-`slice-backend-5626008` (RTL of f847ea0, flow of 5626008, whole sign-off run on its final
-database), which carries the shorter owner logic, the fitted RC, the slice's new clock tree and
-the routed repair stage. The routed top and flat figures still come from `top-backend-d09cc34`
-(RTL of e94d0a2, flow of d09cc34, flat checks of faf33f6). The top's closure changes (grid, tree,
-lane trunks, constant reserved bits) have been measured at placement, the tree stage or global
-route only, and each row says so.
+**The design is not signed off.** Each figure below names its run and the commit that made it;
+runs/runs.rst lists the runs and runs/ holds their records. The slice figures come from
+`slice-eco-4657c1b` (RTL of f847ea0, flow of 4657c1b: the route and repair of 5626008, then the
+ECO with its flop swaps and two rounds of useful skew and hold), whose whole sign-off run reads
+SIGNOFF PASS with 28 checks passing. The top and flat figures come from `top-backend-41f9d1c` (RTL of e94d0a2, flow of
+41f9d1c), the first top routed on the routed slice's own views; its whole sign-off run was killed
+by the kernel for memory, beside the slice's run, so its checks were run again with `--only`
+(without drc, lvs, gatesim, mutants, bench and coverage), and flat timing was run over both final
+netlists with the slice of 4657c1b.
 
 | target | specification | measured | run (commit) | status |
 |---|---|---|---|---|
@@ -28,21 +28,21 @@ route only, and each row says so.
 | decisions per cycle, 8 pipelines | at least 8.0 | 8.000, with eight decisions in every cycle of the 1,200-cycle window | `mutants-fc09d71` (1cb0b91) | met on RTL |
 | egress busy denials, uniform load | reported | 625 ppm (6 of 9,600 in the window) | `mutants-fc09d71` (1cb0b91) | reported |
 | core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | -35.3 ps, TNS -0.37 ns on the RC fitted to extraction (-2.5 ps on the platform's RC values) | `slice-backend-5626008` (5626008), `slice-place-f847ea0` (f847ea0) | met |
-| core clock, slice routed | 800 MHz, setup and hold at SS and FF | setup -21.0 ps at SS on 5 endpoints (TNS -0.036 ns), outputs -20.3 ps on 12 ports, hold -9.9 ps at FF on one SRAM write-data pin (-37.9 ps on 152 endpoints and outputs -4.1 ps in f4f227e) | `slice-backend-5626008` whole run (5626008) | open |
-| core clock, top | same | setup -97.2 ps at SS on 129 endpoints (TNS -3.99 ns), hold -27.9 ps on one scan input. Lane trunks at global route: every lane met, worst -24.8 ps on `enq_data` ports, on stand-in slice views | `top-backend-d09cc34` whole run (d09cc34), `top-lanes-46ab066` (46ab066) | open |
-| core clock, flat over both levels | same | setup -174.9 ps and hold -129.0 ps at SS (func), hold -125.7 ps at SS (shift). The top of `top-route-standin-5626008` (routed on stand-in views) with the routed slice of 5626008 reads setup -29.4 ps and hold +15.4 ps at SS (func); shift and FF not finished | `top-backend-d09cc34`, `make top-flat-timing` (faf33f6), `top-route-standin-5626008` (5626008) | open |
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack fails, and electrical fails only on its slew row, which signoff/pending no longer holds since no pin breaks the limit | `slice-backend-5626008` whole run (5626008) | open |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; mutants, IR, slack, clocks, electrical, constrained and levels open | `top-backend-d09cc34` whole run (d09cc34) | open |
-| slew | at most 320 ps | slice: none over at any corner, with the routed repair in the chain; top 927 pins over at SS (worst 610 ps) | `slice-backend-5626008` (5626008), `top-backend-d09cc34` | met at the slice, open at the top |
-| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | 680.8 ps at SS (440.0 ps at FF) at a top register; slice alone 266.9 ps at SS routed (5626008, 289.5 ps in f4f227e); chip 552.0 ps at SS and 379.4 ps at FF at the top's tree stage with the rebuilt register tree; the stand-in-built top of 5626008 flat with the routed slice of 5626008: 533.5 ps at SS | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7), `top-route-standin-5626008` (5626008) | open |
-| skew | at most 100 ps over the chip | 231.4 ps at SS, 136.9 ps at FF; slice alone 78.9 ps at SS and 58.1 ps at FF (5626008). Not yet routed: 57.4 ps at SS and 70.8 ps at FF at the top's tree stage. The stand-in-built top of 5626008 flat with the routed slice of 5626008: 115.8 ps at SS. | `top-backend-d09cc34` flat (faf33f6), `slice-backend-5626008`, `top-clock-62732d7` (62732d7), `top-route-standin-5626008` (5626008) | open |
-| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS (5626008); top 8.45% on VSS, 7.84% on VDD (sign-off). The new grid traced on the placed top: 1.64% on VDD, 1.80% on VSS; sign-off's analysis of the routed top of `top-route-standin-5626008`: 0.38% on VSS, VDD not finished | `slice-backend-5626008`, `top-backend-d09cc34`, `top-ir-56a1119` (56a1119) | open at the top |
-| slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 67,928 synthesized and 73,840 routed with the RTL of f847ea0 (64,679 and 71,610 in f4f227e) | `slice-backend-5626008` | open (planned size corrected in doc/plan.rst) |
-| top cells | planned 16,000, limit 32,000 | 28,253 routed | `top-backend-d09cc34` (d09cc34) | met |
+| core clock, slice routed | 800 MHz, setup and hold at SS and FF | met in the whole sign-off run: slack 36 of 36 items (setup worst +0.2 ps at SS in the flow's extraction, hold +6.1 ps at FF); before the ECO rounds -21.0 ps on 5 endpoints, outputs -20.3 ps on 12 ports and hold -9.9 ps (5626008) | `slice-eco-4657c1b` whole run (4657c1b) | met |
+| core clock, top | same | met: sign-off's slack check passes every setup and hold item with the slice's views (setup +20.6 ps at SS in the pool unit, hold +2.9 ps at FF); it fails only on the two pending rows that this run made stale (-97.2 ps and -27.9 ps in d09cc34) | `top-backend-41f9d1c` sign-off with `--only` (41f9d1c) | met |
+| core clock, flat over both levels | same | func at SS: setup +0.2 ps, hold +14.6 ps over both final netlists (setup -174.9 ps and hold -129.0 ps in d09cc34); func at FF: setup +228.7 ps, hold +2.9 ps; shift at SS: hold +21.4 ps, over the sinks that have an arrival there (10,960 slice sinks behind clock gates whose test enable is held high have none); shift at FF: hold +2.9 ps; no session reports a miss | `top-backend-41f9d1c` flat (41f9d1c with the slice of 4657c1b) | met in both modes at SS and FF |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, among them slack (36 of 36 items; setup +0.15 ps, hold +5.3 ps), electrical, clocks, IR, drc, lvs, 24 netlist simulations and mutants (28 of 30, 19 of 20) | `slice-eco-4657c1b` whole run (4657c1b) | met |
+| top sign-off | SIGNOFF PASS | not signed off. The whole run was killed for memory after 12 checks; the run with `--only` reads: electrical open on slew; slack, clocks, constrained and IR pass every item and fail only on the pending rows that this top made stale; routing, power, macros, sdc, exceptions, corners and parasitics pass; levels failed there, since the slice's own run was not where the top looked for it, and passes once the configuration names it (94e2cd8) | `top-backend-41f9d1c` (41f9d1c) | open |
+| slew | at most 320 ps | slice: none over at any corner; top 118 pins over at SS (24 at TT, 20 at FF), worst 588.1 ps at the input of the `mgmt_clk` root buffer and 408.5 ps in the pool unit (927 pins in d09cc34) | `slice-eco-4657c1b`, `top-backend-41f9d1c` | met at the slice, open at the top |
+| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | flat over the chip: 507.5 ps at SS at a pool-unit register (680.8 ps in d09cc34) and 354.1 ps at FF at an SRAM write clock, the same in shift mode; slice alone 267.0 ps at SS | `top-backend-41f9d1c` flat, `slice-eco-4657c1b` | met at SS and FF |
+| skew | at most 100 ps over the chip | flat over the chip: 90.9 ps at SS over 54,682 sinks (231.4 ps in d09cc34), 72.8 ps at FF; slice alone 79.0 ps at SS and 58.2 ps at FF | `top-backend-41f9d1c` flat, `slice-eco-4657c1b` | met at SS and FF |
+| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS (whole run); top 1.64% on VDD and 1.81% on VSS with each slice drawing its own run's 68.04 mW (8.45% and 7.84% in d09cc34); 2.50% and 2.60% for both levels together | `slice-eco-4657c1b`, `top-backend-41f9d1c` (sign-off with `--only ir,power,levels`) | met |
+| slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 67,928 synthesized and 73,885 routed with the RTL of f847ea0 (64,679 and 71,610 in f4f227e) | `slice-eco-4657c1b` | open (planned size corrected in doc/plan.rst) |
+| top cells | planned 16,000, limit 32,000 | 28,053 routed | `top-backend-41f9d1c` (41f9d1c) | met |
 | slice outline | 220.32 x 110.16 um (23,790 to 24,760 um2) at 52% utilization | 24,270.5 um2, 56.1% routed with macros | `slice-backend-5626008` (5626008) | met |
 | top outline | at most 296,000 um2, two rows of four slices, channels at most 12 um | 931.8 x 313.2 um (291,847 um2), 9.94 um channels | `top-backend-d09cc34` (d09cc34) | met (larger than the planned 700 x 250 um) |
-| SLVT share | at most 25% of cells | slice 20.4%, top 13.1% | `slice-backend-5626008`, `top-backend-d09cc34` | met |
-| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6, top M1 to M7 | `slice-backend-5626008`, `top-backend-d09cc34` | met |
+| SLVT share | at most 25% of cells | slice 20.6%, top 13.1% | `slice-eco-4657c1b`, `top-backend-41f9d1c` | met |
+| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6 (`make check-layers`), top M1 to M7 (wire on M7, none on M8 and M9 but the grid) | `slice-eco-4657c1b`, `top-backend-41f9d1c` | met |
 | mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 26 of 30 and 17 of 20; slice 28 of 30 and 19 of 20 again in the whole run of 5626008 (survivors 18 and 20 of the whole draw, 105 of the control draw). The top passes because the owner's rework took old survivor 23 out of the draw, not through a better test; survivors 9 and 18 are reached by no test within the specification | `mutants-fc09d71` (71d5986) | met, with survivors listed |
 | coverage | 90% of lines and branches | top 99.3% and 97.5% (bench before 1cb0b91); slice 99.5% and 97.6% | `slice-place-f847ea0` (f847ea0), `slice-backend-5626008` (5626008) | met |
 | withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in every netlist and DEF of the slice and its hand-off, and in the top's synthesized netlist; the top's placed, final and hand-off files not yet read | `handoff-b15ef98` (b15ef98, slice rebuilt at 28cd5a7) | open until the top's files are read |
@@ -73,22 +73,22 @@ synthesis to GDS with the top's own flops in scan, a shift through all nine top 
 eight slices on the final netlists, the top's own checks (channels, layers, SLVT share, the 80
 SRAMs) and flat timing of both levels with the chip's insertion and skew.
 
-Open, each listed in signoff/pending with its figure and cause: the slice's last setup, output and
-hold misses after routing (all within 21 ps, on 18 endpoints), the top's setup on the crossbar
-lanes and one hold miss after extraction, the top's slew and IR drop, the top's reserved
-`dec_data` bits (driven as constants since 6577ad2, not yet judged by a whole run), the chip's
-clock insertion and skew, and the slice size against the plan. The slice's fixes have been routed
-together and judged by a whole sign-off run (`slice-backend-5626008`): the owner's logic, the
-fitted RC, the clock tree with every balancer delay buffer taken out and an 8 ps hold margin, and
-the routed repair, which took the slice's slew misses from 438 pins to none. The top's fixes were
-measured before routing on the routed slice: its grid at placement, its register tree at the tree
-stage and its lane trunks at global route. A top with all of them was routed to no violation on
-stand-in slice views (`top-route-standin-5626008`), but no top has yet been routed on the slice
-of 5626008. The top has no repair stage after detailed routing in its chain yet. The estimates of
-the slice's placement and global route were fitted to its extraction (`slice-rc-correlation`);
-the top's are not yet. doc/plan.rst, doc/design_review.rst and runs/ record the causes.
-doc/integration.rst gives what chip integration
-needs, with every open item and its figure.
+Closed in `slice-eco-4657c1b` and `top-backend-41f9d1c`: the slice is signed off (its whole run
+reads SIGNOFF PASS), after the ECO moved the last failing flops to SLVT and two rounds of useful
+skew and hold repair ran on the routed slice. The top was routed for the first time on the routed
+slice's own views: its own setup and hold, the clocks, the reserved `dec_data` ports, levels and
+the IR drop pass in sign-off, and the slices' reset runs on a repeated trunk. Flat over both final
+netlists, the chip meets setup, hold, insertion and skew in both modes at SS and FF.
+
+Open, each listed in signoff/pending with its figure and cause: the top's slew (118 pins at SS,
+worst at the `mgmt_clk` root buffer's input), a whole sign-off run of the top that finishes (the
+kernel killed this top's for memory beside the slice's run; its checks on the routed top were run
+again with `--only`, and drc, lvs, gatesim, mutants, bench and coverage were not run on it), and
+the slice size against the plan. The top has no repair stage after detailed routing in its chain
+yet, and its estimates are not fitted to its extraction (the slice's are,
+`slice-rc-correlation`). doc/plan.rst, doc/design_review.rst and runs/ record the causes;
+doc/integration.rst still gives the figures of `slice-backend-f4f227e` and `top-backend-d09cc34`
+and is not yet brought up to these runs.
 
 ## Use
 
@@ -99,7 +99,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side on `NUM_CORES` threads: lock, design, bench, mutants and coverage at the top; the slice through global placement with its early sign-off, and beside it the legalized placement (without repair) with the floorplan and scan check and the supply and grid check; the top synthesis with its early sign-off, then the slice's coverage. A clean clone of dd11237 passed in 1,448 s (24 minutes) at the default `NUM_CORES` of 14 on a machine that was also routing the top, most of it the top's mutant check (runs/ci-b15ef98.rst). The lanes of 0087175 are estimated at about 1,130 s (19 minutes) at 14 on an idle machine, from their parts timed on 3 cores. The sign-off's own steps ahead of the first mutant then set the time (runs/ci-0087175.rst) |
+| `make ci` | the test command, in three lanes side by side on `NUM_CORES` threads: lock, design, bench, mutants and coverage at the top; the slice through global placement with its early sign-off, and beside it the legalized placement (without repair) with the floorplan and scan check and the supply and grid check; the top synthesis with its early sign-off, then the slice's coverage. A clean clone of dd11237 passed in 1,448 s (24 minutes) at the default `NUM_CORES` of 14 on a machine that was also routing the top, most of it the top's mutant check (runs/ci-b15ef98.rst). The lanes of 0087175 were estimated at about 1,130 s (19 minutes) at 14 on an idle machine, from their parts timed on 3 cores; the CI run of the landing of 98fac5f on a clean checkout passed in 1,185 s (19.75 minutes). The sign-off's own steps ahead of the first mutant then set the time (runs/ci-0087175.rst) |
 | `make xcheck`, `make bank-map`, `make test-checks` | the four-state check, the bank map against doc/bank_map.rst, and the placed slice's own checks on their bad inputs; part of `make signoff`, outside CI |
 | `make place picture` | the slice through detailed placement and its picture |
 | `make backend` | the slice's clock tree, routing, ECO, final database, GDS, abstract and timing views |
