@@ -38,6 +38,74 @@ $slice_reset disconnect
 $slice_reset connect $reset_net
 puts "slice reset buffer now on [$reset_net getName]"
 
+# SLICE RESET TRUNK
+# Repair left the slices' reset as a chain of buffers that reached the far slices 480 ps after the
+# synchronizer's output, against their 600 ps input budget (-64.7 ps at u_slice_7 and u_slice_3
+# in top-route-standin-5626008). The reset gets a trunk like a lane's: the slice reset buffer in
+# the spine at the synchronizer's x, then a repeater every lane pitch along the spine's middle,
+# each taking every rst_n pin beyond it.
+set reset_buffer [$slice_reset getInst]
+set reset_out [[$reset_buffer findITerm Y] getNet]
+set frontier [list $reset_out]
+set reset_repeaters {}
+while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        if {[[$load_inst getMaster] isBlock]} continue
+        if {![string match BUF* [[$load_inst getMaster] getName]]} {
+            error "slice reset: [$load_inst getName] on [$net getName] is no buffer"
+        }
+        lappend reset_repeaters [$load_inst getName]
+        lappend frontier [[$load_inst findITerm Y] getNet]
+    }
+}
+# remove_buffers with no names strips every buffer of the design.
+if {[llength $reset_repeaters]} {
+    remove_buffers {*}$reset_repeaters
+}
+set reset_out [[$reset_buffer findITerm Y] getNet]
+set reset_pins {}
+foreach iterm [$reset_out getITerms] {
+    if {[$iterm isInputSignal]} {
+        if {![[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] ne "rst_n"} {
+            error "slice reset: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is no slice rst_n pin"
+        }
+        lappend reset_pins $iterm
+    }
+}
+if {[llength $reset_pins] != 8} {
+    error "slice reset: [llength $reset_pins] rst_n pins on [$reset_out getName], expected 8"
+}
+set reset_y [expr {($spine_low + $spine_high) / 2.0}]
+lassign [pin_centre [$reset_net getFirstOutput]] source_x
+$reset_buffer setLocation [expr {int($source_x * $micron)}] [expr {int(($reset_y + 2.0) * $micron)}]
+set reset_trunk 0
+foreach side {1 -1} {
+    set reach 0.0
+    foreach iterm $reset_pins {
+        set reach [expr {max($reach, $side * ([lindex [pin_centre $iterm] 0] - $source_x))}]
+    }
+    for {set step [expr {int(floor($reach / $lane_pitch))}]} {$step >= 1} {incr step -1} {
+        set x [expr {$source_x + $side * $step * $lane_pitch}]
+        set beyond {}
+        foreach iterm [$reset_out getITerms] {
+            if {[$iterm isInputSignal] && $side * ([lindex [pin_centre $iterm] 0] - $x) >= 0} {
+                lappend beyond [sta_pin $iterm]
+            }
+        }
+        if {![llength $beyond]} continue
+        set tag [expr {$side > 0 ? "east" : "west"}]
+        insert_buffer -buffer_cell $lane_repeater -net [get_nets [$reset_out getName]] -load_pins $beyond \
+            -location [list $x $reset_y] -buffer_name slice_reset_${tag}_$step -net_name slice_reset_${tag}_${step}_net
+        incr reset_trunk
+    }
+}
+detailed_placement
+puts "slice reset: [llength $reset_repeaters] repair buffers taken out, $reset_trunk trunk repeaters from x $source_x um"
+
 # SLICES OFF THE CLOCK NET
 # The builder's macro tree clocked the outer slice columns 100 ps after the inner ones, so the slices
 # get a symmetric trunk of their own, built after the register tree.
