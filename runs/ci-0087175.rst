@@ -4,9 +4,9 @@ ci-0087175
 CI runs three lanes side by side: the top's bench, coverage and mutants in one sign-off run, the
 slice flow through global placement with the checks that read it, and the top synthesis with its
 early sign-off and the slice's coverage. At the full share of 14 cores the bench lane and the
-slice lane both took more than 20 minutes (``ci-dd11237``). We timed each part of the lanes on three
-cores, changed the slice lane and the share of cores between the lanes, and estimated the full
-share from the measured parts. No CI run at ``NUM_CORES`` 14 was made for this record.
+slice lane both took more than 20 minutes (``ci-dd11237``). Each part of the lanes was timed on three
+cores, the slice lane and the share of cores between the lanes were changed, and the full share
+was estimated from the measured parts. No CI run at ``NUM_CORES`` 14 was made for this record.
 
 Every run was held to three cores with ``taskset -c 12-14`` on a machine that was running other
 builds. Their load moved between the runs (load average 4 to 10 while the parts were timed one by

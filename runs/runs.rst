@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run of the bench, the checks and the flow that we have made on Ibanda-ADM is listed here,
+Every run of the bench, the checks and the flow made on Ibanda-ADM is listed here,
 oldest first. Slice runs are at SS (0.63 V, 100 C) with 5% OCV and 40 ps of setup uncertainty,
-with scan flops and clock gates in, through ORFS synthesis and our own OpenROAD stages. A run with
+with scan flops and clock gates in, through ORFS synthesis and the project's own OpenROAD stages. A run with
 its own record decided something, and its name links to it. "not run" marks a column that the run
 did not reach.
 
