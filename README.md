@@ -102,7 +102,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make ci` | the test command, in three lanes side by side on `NUM_CORES` threads: lock, design, bench, mutants and coverage at the top; the slice through global placement with its early sign-off, and beside it the legalized placement (without repair) with the floorplan and scan check and the supply and grid check; the top synthesis with its early sign-off, then the slice's coverage. A clean clone of dd11237 passed in 1,448 s (24 minutes) at the default `NUM_CORES` of 14 on a machine that was also routing the top, most of it the top's mutant check (runs/ci-b15ef98.rst). The lanes of 0087175 were estimated at about 1,130 s (19 minutes) at 14 on an idle machine, from their parts timed on 3 cores; the CI run of the landing of 98fac5f on a clean checkout passed in 1,185 s (19.75 minutes). The sign-off's own steps ahead of the first mutant then set the time (runs/ci-0087175.rst) |
 | `make xcheck`, `make bank-map`, `make test-checks` | the four-state check, the bank map against doc/bank_map.rst, and the placed slice's own checks on their bad inputs; part of `make signoff`, outside CI |
 | `make place picture` | the slice through detailed placement and its picture |
-| `make backend` | the slice's clock tree, routing, ECO, final database, GDS, abstract and timing views |
+| `make backend` | the slice's clock tree, routing, routed repair, ECO (flop and logic VT swaps), two rounds of useful skew and hold repair (`make eco-rounds`), final database, GDS, abstract and timing views |
 | `make repair` | the slice's slew and hold repair on the extracted routed database (sizing before buffering, no setup moves or gate clones), with only the changed nets routed again and a retry where the router stops with DRT-1231; outside `make backend` until its route holds after extraction, and `make eco ECO_INPUT=build/adm_slice/route/5_3_repair.odb` takes it in (runs/slice-repair-extracted.rst) |
 | `make rc-correlation` | the slice's placement and global-route estimates against the extraction of its routed database, per layer, net and path (runs/slice-rc-correlation.rst) |
 | `make views` | the hand-off views of both levels from their final databases, one folder a level under build/handoff (doc/integration.rst lists the files) |
