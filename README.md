@@ -103,7 +103,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make xcheck`, `make bank-map`, `make test-checks` | the four-state check, the bank map against doc/bank_map.rst, and the placed slice's own checks on their bad inputs; part of `make signoff`, outside CI |
 | `make place picture` | the slice through detailed placement and its picture |
 | `make backend` | the slice's clock tree, routing, routed repair, ECO (flop and logic VT swaps), two rounds of useful skew and hold repair (`make eco-rounds`), final database, GDS, abstract and timing views |
-| `make repair` | the slice's slew and hold repair on the extracted routed database (sizing before buffering, no setup moves or gate clones), with only the changed nets routed again and a retry where the router stops with DRT-1231; outside `make backend` until its route holds after extraction, and `make eco ECO_INPUT=build/adm_slice/route/5_3_repair.odb` takes it in (runs/slice-repair-extracted.rst) |
+| `make repair` | the slice's slew and hold repair on the extracted routed database (sizing before buffering, no setup moves or gate clones), with only the changed nets routed again and a retry where the router stops with DRT-1231; in `make backend` since its route held after extraction (`ECO_INPUT` defaults to it; runs/slice-repair-extracted.rst, runs/slice-eco-4657c1b.rst) |
 | `make rc-correlation` | the slice's placement and global-route estimates against the extraction of its routed database, per layer, net and path (runs/slice-rc-correlation.rst) |
 | `make views` | the hand-off views of both levels from their final databases, one folder a level under build/handoff (doc/integration.rst lists the files) |
 | `make check-withdrawn` | counts `fakeregfile_128x64` in every netlist and DEF that the flows and `make views` write, and fails on a file that is missing |
