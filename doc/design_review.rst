@@ -146,42 +146,37 @@ been made, and the entry says what is missing.
        late derate, only 17 ps under the 595 ps cap.
      - moderate
      - 240 ps in the top and 280 ps in a slice at SS, 546 ps with the derate, 49 ps under the cap.
-       The runs miss the cap. The top's register tree is now built against the latency of the
-       slices' registers, and the hold of the ports into the slices is repaired in the data paths
-       instead (``top-clock-62732d7``), with 245 ps of trunk and 270 ps of slice (doc/plan.rst,
-       Clock tree). Inside the slice the SRAM clock pins are now
-       balanced with the flops (be95bc6), which brought the slice to 267.5 ps at its tree stage
-       (``slice-clock-balance``) and 272.0 ps at global route (``slice-grt-f5f2a54``), but clocks
-       the owner's crossbar input registers 40 ps before the inputs' reference, so that tree is
-       not yet the fix.
-     - insertion and skew checks on both levels after routing. The slice alone reads 289.5 ps at
-       SS against its 280 ps (``slice-backend-f4f227e``). The top reaches the slice clock pins in
-       212.9 to 225.3 ps, within its 240 ps, but its own registers are clocked 604.2 ps late on
-       average and 680.8 ps at the latest, because the tree stage holds them back by eleven
-       buffers to keep hold on the ports into the slices (``top-backend-d09cc34``). Over the chip
-       (``make top-flat-timing``) insertion is 680.8 ps at SS against the 595 ps cap and skew
-       231.4 ps against 100 ps (440.0 ps and 136.9 ps at FF). With the rebuilt tree the flat check
-       at the top's tree stage reads 552.0 ps and 57.4 ps of skew at SS, 379.4 ps and 70.8 ps at
-       FF (``top-clock-62732d7``). No top has been routed with that tree yet.
-     - open
+       The first routed runs missed the cap. The top's register tree is now built against the
+       latency of the slices' registers as their timing view gives it, and the hold of the ports
+       into the slices is repaired in the data paths instead of by delay buffers in the tree
+       (``top-clock-62732d7``), with 245 ps of trunk and 270 ps of slice (doc/plan.rst, Clock
+       tree). Inside the slice the SRAM clock pins are balanced with the flops (be95bc6).
+     - insertion and skew checks on both levels after routing. The first routed pair missed:
+       the slice alone read 289.5 ps at SS (``slice-backend-f4f227e``), and over the chip
+       (``make top-flat-timing``) insertion was 680.8 ps at SS and skew 231.4 ps, because the
+       tree stage held the top's registers back by eleven buffers (``top-backend-d09cc34``). With
+       the fix the slice alone reads 267.0 ps at SS and 79.0 ps of skew (``slice-eco-4657c1b``),
+       and over both final netlists the chip reads 507.5 ps of insertion and 90.9 ps of skew at
+       SS, 354.1 ps and 72.8 ps at FF, the same in shift mode, with 6 delay buffers left ahead of
+       the top's register tree (``top-backend-41f9d1c``, flat).
+     - done
    * - DR-12
      - The longest crossbar route, between the farthest slices, is about 750 um and not the
        600 um that the budget assumed.
      - moderate
      - Budget restated for 750 um. The top keeps 740 ps of the lane path and 640 ps of the
-       response path. Once extracted, the lanes miss it. The global-route RC will be set from the
-       extracted parasitics, so that the estimate no longer hides the miss, and the lanes will run
-       on the horizontal layers over the spine with repeaters at the spacing that the measured RC
-       gives and a repair stage on the extracted routed top. If the wire still cannot meet the
-       cycle, the lane timing is redesigned in the plan (a new budget split, or a registered
-       crossing with the latency kept at nine cycles).
+       response path. Once extracted, the first routed top missed it. The lanes now run as
+       repeated trunks (flow/adm_top/lanes.tcl: a BUFx12f every 120 um, placed along the lane)
+       held on M5 to M7 over the spine, where the wire costs 0.39 ps/um at SS against 0.81 on M2
+       (``top-lanes-46ab066``), and the global-route stage repairs slew with a margin.
      - As constrained, the top keeps 700 ps of the lane and 600 ps of the response (doc/plan.rst,
-       Port budgets of the slice), 40 ps less than this fix. The top met setup at global route
-       (+0.5 ps). After extraction 112 lane endpoints miss, worst -97.2 ps at SS from
-       ``u_slice_4`` to ``u_slice_3`` through 13 repeaters, with TNS -3.99 ns over 129 endpoints
-       including 17 pool-unit registers (``top-backend-d09cc34``). Over both levels
-       (``make top-flat-timing``) the worst lane reads -174.9 ps at SS.
-     - open
+       Port budgets of the slice), 40 ps less than this fix. The first routed top missed by
+       97.2 ps on 112 lane endpoints after extraction, and by 174.9 ps flat
+       (``top-backend-d09cc34``). With the trunks and the routed slice's own views, the extracted
+       top meets setup with +20.6 ps at SS (its worst endpoint is a pool-unit register, and every
+       lane has more), and flat over both final netlists setup is +0.2 ps at SS
+       (``top-backend-41f9d1c``).
+     - done
 
 Later changes
 -------------
@@ -268,19 +263,23 @@ Second review
        the slice's from 160 to 220 um; at the plan's own rate that is about 732 ps of insertion
        against the 595 ps cap.
      - serious
-     - Open. Planned: a trial clock tree on the placed slice and top; if it misses, the owner is
-       cut back toward the planned size.
+     - As DR-11: the top's clock enters on a repeated SLVT trunk from the pin to the spine, the
+       slices hang on a symmetric trunk of their own, and the top's register tree is built against
+       the slices' latency instead of being held back for hold.
      - insertion and skew after routing, as in DR-11: 680.8 ps over the chip at SS against the
-       595 ps cap, with most of the excess in the top's register tree (``top-backend-d09cc34``)
+       595 ps cap in ``top-backend-d09cc34``; 507.5 ps and 90.9 ps of skew at SS, 354.1 ps and
+       72.8 ps at FF in ``top-backend-41f9d1c`` (flat)
    * - R2-8
      - The crossbar routes are now about 920 to 980 um against the 750 um of the budgets. At the
        plan's own rate the lane needs 860 to 915 ps against 700, and the response 735 to 785 ps
        against 600, and the nine-cycle latency leaves no edge for a register.
      - serious
-     - Open. Planned: measure wire delay per um at SS on a trial route of the top and split the
-       budgets again; otherwise shrink the slice.
-     - top timing after extraction and flat timing, as in DR-12: the lanes miss by 97.2 ps at
-       the top and by 174.9 ps over both levels (``top-backend-d09cc34``)
+     - As DR-12: wire delay was measured per um at SS for repeated lanes on each layer
+       (``top-lanes-46ab066``), and the lanes run as trunks on M5 to M7, which fit the budgets
+       without a new split and keep the latency at nine cycles.
+     - top timing after extraction and flat timing, as in DR-12: the lanes missed by 97.2 ps at
+       the top and by 174.9 ps over both levels in ``top-backend-d09cc34``; the extracted top
+       meets setup with +20.6 ps and flat timing with +0.2 ps at SS in ``top-backend-41f9d1c``
    * - R2-9
      - The plan's placement table kept the north row at y = 160 um, which with 110 um slices
        leaves a 40 um spine for 1,520 wires that need 61 um.
