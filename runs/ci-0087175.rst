@@ -138,8 +138,9 @@ Clean checkout
 --------------
 
 The CI run that the landing of 98fac5f started on a clean checkout, with these lanes, passed in
-1,185 s (19.75 minutes). That is the only whole CI run of this configuration; its machine's load
-and core count are not known to this record.
+1,185 s (19.75 minutes). The landing of 28eb8c2, with the same lanes and CI script, passed its
+clean-checkout CI run in 1,158 s (19.3 minutes). These are the only whole CI runs of this
+configuration; their machine's load and core count are not known to this record.
 
 Not measured
 ------------
