@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] long_nets.tcl]
 load_backend_stage
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set reports [file rootname $::env(OUTPUT)]
 
 # PARASITICS OF THE ROUTED TOP
+# ASAP7 has one set of extraction rules, so the one SPEF is read for each corner.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
 }
@@ -14,16 +16,13 @@ proc report_electrical {title} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+report_clock_arrival "routed"
 report_backend_timing "routed"
 report_electrical "routed"
 report_endpoint_groups max $reports.setup_ends_routed.txt
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports.electrical_routed.txt
 
 # STATE BEFORE THE EDITS
-proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
 # A VT twin shares footprint and pins with its cell, so a swap alone keeps the wires.
 proc footprint_state {inst} {
     regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
@@ -66,25 +65,101 @@ puts "repair: [dict size $cells_before] cells, [llength $fill] fill cells"
 # are put back where nothing new stands once the repair is placed.
 remove_fillers
 
+# MANAGEMENT CLOCK PORT
+# The tree builder put the mgmt_clk root buffer at the centre of its sinks, 441 um from the port on
+# the die's left edge, and the port's net alone read 588 ps of slew at SS in top-backend-41f9d1c.
+# As for clk, a repeater stands right inside the pin and more follow, no wire between them longer
+# than the step, up to the root buffer.
+proc add_clock_chain {name master input points} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set net $input
+    set index 0
+    foreach point $points {
+        lassign $point x y
+        set output [odb::dbNet_create $block ${name}_$index]
+        $output setSigType CLOCK
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer_$index]
+        $inst setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        set net $output
+        incr index
+    }
+    return $net
+}
+
+set port_net [[$block findBTerm mgmt_clk] getNet]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] != 1} {
+    error "mgmt_clk drives [llength $port_loads] pins, expected the tree's root buffer alone"
+}
+set root_pin [lindex $port_loads 0]
+set root_box [[$root_pin getInst] getBBox]
+set root_x [expr {[$root_box xMin] / double($micron)}]
+set root_y [expr {[$root_box yMin] / double($micron)}]
+set port_box [[lindex [[$block findBTerm mgmt_clk] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMax] / double($micron) + 4.0}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
+set step 120.0
+set count [expr {int(ceil(hypot($root_x - $port_x, $root_y - $port_y) / $step))}]
+set points [list [list $port_x $port_y]]
+for {set i 1} {$i < $count} {incr i} {
+    lappend points [list [expr {$port_x + ($root_x - $port_x) * $i / $count}] [expr {$port_y + ($root_y - $port_y) * $i / $count}]]
+}
+$root_pin disconnect
+$root_pin connect [add_clock_chain mgmt_clk_port BUFx12f_ASAP7_75t_SL $port_net $points]
+foreach net [$block getNets] {
+    if {[string match mgmt_clk_port_* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+puts "mgmt_clk: [llength $points] repeaters from the port at x $port_x um to the root buffer at x $root_x um"
+
+# GUIDES FOR THE RESIZER
+# The resizer's edits call back into the global router, which needs its own routes in the session.
+# It also destroys the wires of every net on a cell that it touches, so the wires are detached
+# while it works and the kept ones attached again after.
+set_top_layer_adjustments
+set long_nets [mark_long_nets]
+global_route -allow_congestion
+unmark_long_nets $long_nets
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        dict set held [$net getName] $wire
+    }
+}
+global_route -start_incremental
+
+# The global route drops the extracted parasitics from the session (the worst setup slack read
+# +314.4 ps after it, against +20.6 ps before), so the extraction is read again. The mgmt_clk
+# repeaters' nets have none until the next extraction.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+}
+report_backend_timing "extraction read again"
+report_electrical "extraction read again"
+
 # SLEW AND CAPACITANCE
-# New nets have no parasitics until the next extraction (EST-0027), so margins stand in for their
-# wires.
+# The routed nets keep their extracted parasitics, and repair_design sizes a driver before it
+# buffers. A new buffer's nets have no parasitics until the next extraction (EST-0027), so the
+# stage is judged on the extraction after its route, never on the figures below.
 set start [clock seconds]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 5 -verbose
 report_electrical "after repair_design"
+report_backend_timing "after repair_design"
 puts "repair: repair_design [expr {[clock seconds] - $start}] s"
 
-# SETUP
-# No gate cloning: on the routed slice a clone sized without parasitics drove 25 fF at 400 ps of
-# slew once routed.
-set start [clock seconds]
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 100 -max_iterations 300 -verbose
-report_backend_timing "after setup repair"
-puts "repair: setup [expr {[clock seconds] - $start}] s"
-
 # HOLD
+# Hold buffers only. Setup met with margin on the extraction of top-backend-41f9d1c, and a gate
+# clone sized here on estimated nets drove a 400 ps slew once routed on the slice.
 set start [clock seconds]
-repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -skip_gate_cloning -verbose
 report_backend_timing "after hold repair"
 report_electrical "after hold repair"
 puts "repair: hold [expr {[clock seconds] - $start}] s"
@@ -114,8 +189,10 @@ foreach inst [$block getInsts] {
 }
 
 # FILL AGAIN
-# Each earlier fill cell comes back in its own place unless a changed cell overlaps it; the gaps
-# left are filled as in the detailed-route stage.
+# Each earlier fill cell comes back in its own place unless a changed cell overlaps it. Where one
+# does, the rest of that fill cell's span is filled again with the same flavour's decap and filler
+# cells, widest first. filler_placement can't do this: it sees no fill cell that stands, and laid
+# its own over the restored ones.
 set bin [expr {10 * $micron}]
 set occupied [dict create]
 foreach inst $changed {
@@ -124,50 +201,83 @@ foreach inst $changed {
         dict lappend occupied "$x [$box yMin]" [list [$box xMin] [$box xMax]]
     }
 }
+proc fill_masters {vt} {
+    set masters {}
+    foreach size {10 6 4 2 1} {
+        lappend masters [[ord::get_db] findMaster DECAPx${size}_ASAP7_75t_$vt]
+    }
+    lappend masters [[ord::get_db] findMaster FILLER_ASAP7_75t_$vt] [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
+    return [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} $masters]
+}
 set restored 0
+set refilled 0
+set new_fill 0
 foreach entry $fill {
     lassign $entry name master_name x y orient
     set master [[ord::get_db] findMaster $master_name]
     set x_max [expr {$x + [$master getWidth]}]
-    set clash 0
-    for {set column [expr {$x / $bin}]} {$column <= $x_max / $bin && !$clash} {incr column} {
+    set spans {}
+    for {set column [expr {$x / $bin}]} {$column <= $x_max / $bin} {incr column} {
         if {![dict exists $occupied "$column $y"]} continue
         foreach span [dict get $occupied "$column $y"] {
             if {[lindex $span 0] < $x_max && $x < [lindex $span 1]} {
-                set clash 1
-                break
+                lappend spans $span
             }
         }
     }
-    if {$clash} continue
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
-puts "repair: $restored of [llength $fill] fill cells back in place"
-
-set decaps {}
-foreach vt {L R SL} {
-    foreach size {10 6 4 2 1} {
-        lappend decaps DECAPx${size}_ASAP7_75t_$vt
+    if {![llength $spans]} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+        continue
     }
-    lappend decaps FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    # The free gaps of the span, between the changed cells on it.
+    set gaps {}
+    set cursor $x
+    foreach span [lsort -integer -index 0 [lsort -unique $spans]] {
+        lassign $span low high
+        if {$low > $cursor} {
+            lappend gaps [list $cursor [expr {min($low, $x_max)}]]
+        }
+        set cursor [expr {max($cursor, $high)}]
+    }
+    if {$cursor < $x_max} {
+        lappend gaps [list $cursor $x_max]
+    }
+    regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> vt
+    foreach gap $gaps {
+        lassign $gap low high
+        foreach candidate [fill_masters $vt] {
+            while {$low + [$candidate getWidth] <= $high} {
+                set inst [odb::dbInst_create $block $candidate REPAIR_FILL_$new_fill]
+                $inst setOrient $orient
+                $inst setLocation $low $y
+                $inst setPlacementStatus PLACED
+                incr new_fill
+                set low [expr {$low + [$candidate getWidth]}]
+            }
+        }
+        if {$low != $high} {
+            error "repair: a gap of [expr {$high - $low}] database units at $low $y takes no fill cell"
+        }
+    }
+    incr refilled
 }
-filler_placement -prefix REPAIR_FILL_ $decaps
+puts "repair: $restored of [llength $fill] fill cells back in place, $refilled spans filled again with $new_fill cells"
 global_connect
 check_placement -verbose
 
 # WIRES TO ROUTE AGAIN
-# Every net with a new, moved or resized cell on it, or with other pins than before, loses its
-# wire. The others keep theirs.
+# Every net with a new, moved or resized cell on it, or with other pins than before, is routed
+# again. The others get their wires back.
 set rerouted [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] $net
+            dict set rerouted [$net getName] 1
         }
     }
 }
@@ -175,76 +285,30 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set rerouted $name $net
+        dict set rerouted $name 1
     }
 }
-set destroyed 0
-dict for {name net} $rerouted {
+set attached 0
+set dropped 0
+dict for {name wire} $held {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $rerouted $name]} {
+        odb::dbWire_destroy $wire
+        incr dropped
+        continue
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr destroyed
     }
+    $wire attach $net
+    incr attached
 }
-set unwired 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        incr unwired
-    }
-}
-puts "repair: [llength $changed] cells new, moved or resized; [dict size $rerouted] nets to route,\
-    $destroyed wires destroyed, $unwired connected nets without a wire"
+puts "repair: [llength $changed] cells new, moved or resized; [dict size $rerouted] nets to route, $attached wires kept, $dropped dropped"
 
-# GLOBAL ROUTE
-# Guides for the nets to route, with the settings of the global-route stage. The nets that it kept
-# on M5 to M7 (crossbar and slice reset) are marked as clock nets for the run, as there.
-set long_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    set upper 0
-    set lower 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set length [expr {max([$box dx], [$box dy])}]
-        if {[[$guide getLayer] getName] in {M5 M6 M7}} {
-            incr upper $length
-        } else {
-            incr lower $length
-        }
-    }
-    if {$upper > 50 * $micron && $upper > 4 * $lower} {
-        lappend long_nets $net
-    }
-}
-proc net_span {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    if {![llength $xs]} {
-        return 0
-    }
-    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-}
-
-# Nets to route that span more than 50 um join them, new repeater nets of a lane among them.
-dict for {name net} $rerouted {
-    if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $long_nets $net] < 0 && [net_span $net] > 50 * $micron} {
-        lappend long_nets $net
-    }
-}
-foreach net $long_nets {
-    $net setSigType CLOCK
-}
-puts "repair: [llength $long_nets] nets held on M5 to M7"
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.1
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports.congestion.rpt
-foreach net $long_nets {
-    $net setSigType SIGNAL
-}
+# Guides for the nets to route, with the long nets held on M5 to M7 as in the global-route stage.
+set long_nets [mark_long_nets]
+global_route -end_incremental -allow_congestion -congestion_report_file $reports.congestion.rpt
+unmark_long_nets $long_nets
 
 report_cell_summary
 save_backend_stage

@@ -4,22 +4,35 @@ set block [ord::get_db_block]
 set reports [file rootname $::env(OUTPUT)]
 
 # WIRES TO ROUTE
-# Every signal and clock wire is destroyed and the whole top is routed again from the guides of
-# the repair session. On the slice, a route of the changed nets alone around the kept wires stopped
-# with DRT-1231 on pins that the repair never touched (runs/slice-repair-routed.rst).
+# The repair stage left the changed nets without a wire and kept every other wire. An earlier
+# attempt of this route may have stopped with DRT-1231 on pins that the repair never touched
+# (stops file, one pin a line), and their nets lose their wires too, so that the router builds
+# their access again.
+set stops {}
+if {[info exists ::env(STOPS)] && [file exists $::env(STOPS)]} {
+    set channel [open $::env(STOPS)]
+    set stops [lsearch -all -inline -not -exact [split [read $channel] \n] {}]
+    close $channel
+}
 set destroyed 0
-set guided 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[llength [$net getGuides]]} {
-        incr guided
+foreach pin $stops {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "repair route: no pin $pin"
     }
-    if {[$net getWire] ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
-puts "repair route: $destroyed wires destroyed, $guided nets with guides"
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "repair route: $destroyed wires destroyed at stop pins, $unrouted nets to route"
 
 # DETAILED ROUTE
 # The options of the first detailed route.
@@ -36,6 +49,9 @@ if {[file exists $reports.drc.rpt]} {
     close $channel
 }
 puts "repair route: $markers violations left by the router"
+if {$markers} {
+    error "repair route: $markers violations left"
+}
 
 # Every connected net must have a wire.
 set open 0

@@ -147,25 +147,34 @@ $(TOP)/route/5_2_route.odb: $(TOP)/digest/detail_route
 	$(call run_backend_stage,detail_route,$(TOP)/route/5_1_grt.odb,$@)
 
 # REPAIR ON THE ROUTED DATABASE
-# Slew, setup and hold are repaired on the extracted routed top, and the top is routed again from
-# the repair's guides. The extraction runs in a session of its own, as does the route. The stage is
-# not yet in the chain to the final database: no run has judged it after its route.
+# Slew and hold are repaired on the extracted routed top, sizing first, and the mgmt_clk port gets
+# its repeaters; the changed nets are routed again around the kept wires. The extraction runs in a
+# session of its own, as does the route.
 $(eval $(call top_digest,route_parasitics,$(TOP)/route/5_2_route.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
 $(TOP)/route/5_2_route.spef: $(TOP)/digest/route_parasitics
 	$(call run_backend_stage,extract,$(TOP)/route/5_2_route.odb,$@)
 
-$(eval $(call top_digest,repair,$(TOP)/route/5_2_route.odb $(TOP)/route/5_2_route.spef flow/adm_top/repair.tcl $(TOP_BACKEND)))
+$(eval $(call top_digest,repair,$(TOP)/route/5_2_route.odb $(TOP)/route/5_2_route.spef flow/adm_top/repair.tcl flow/adm_top/long_nets.tcl $(TOP_BACKEND)))
 $(TOP)/route/5_3_repair_placed.odb: $(TOP)/digest/repair
 	mkdir -p $(@D) && $(TOP_BACKEND_ENV) INPUT=$(TOP)/route/5_2_route.odb SPEF=$(TOP)/route/5_2_route.spef OUTPUT=$@ \
 		$(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/adm_top/repair.tcl 2>&1 | tee $(basename $@).log
 
+# The route can stop with DRT-1231 on a pin that the repair never touched. Each such pin's net then
+# loses its wire as well, and the route starts again, three times at most.
 $(eval $(call top_digest,repair_route,$(TOP)/route/5_3_repair_placed.odb flow/adm_top/repair_route.tcl $(TOP_BACKEND)))
 $(TOP)/route/5_3_repair.odb: $(TOP)/digest/repair_route
-	$(call run_backend_stage,repair_route,$(TOP)/route/5_3_repair_placed.odb,$@)
+	rm -f $(basename $@).stops
+	export STOPS=$(basename $@).stops; for attempt in 1 2 3; do \
+		if $(call run_backend_stage,repair_route,$(TOP)/route/5_3_repair_placed.odb,$@); then exit 0; fi; \
+		cp $(basename $@).log $(basename $@).attempt$$attempt.log; \
+		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(basename $@).log > $(basename $@).stops.new; \
+		test -s $(basename $@).stops.new || exit 1; \
+		cat $(basename $@).stops.new >> $(basename $@).stops; rm $(basename $@).stops.new; \
+	done; exit 1
 
-$(eval $(call top_digest,finish,$(TOP)/route/5_2_route.odb flow/adm_top/finish.tcl $(TOP_BACKEND)))
+$(eval $(call top_digest,finish,$(TOP)/route/5_3_repair.odb flow/adm_top/finish.tcl $(TOP_BACKEND)))
 $(TOP)/final/6_final.odb: $(TOP)/digest/finish
-	$(call run_backend_stage,finish,$(TOP)/route/5_2_route.odb,$@)
+	$(call run_backend_stage,finish,$(TOP)/route/5_3_repair.odb,$@)
 
 # GDS
 # The slice's layout is merged once the slice flow has streamed it; until then the merge stops on the
