@@ -1,5 +1,5 @@
 # Long crossbar and slice reset nets, held on M5 to M7 while the global router runs, as in the
-# global-route stage (global_route.tcl, which still carries its own copy of these procedures).
+# global-route stage.
 proc net_span {net} {
     set xs {}
     set ys {}
@@ -78,10 +78,4 @@ proc unmark_long_nets {long_nets} {
     foreach net $long_nets {
         $net setSigType SIGNAL
     }
-}
-
-# The global route stage's layer adjustments.
-proc set_top_layer_adjustments {} {
-    set_global_routing_layer_adjustment M2-M4 0.25
-    set_global_routing_layer_adjustment M5-M7 0.1
 }

@@ -121,7 +121,8 @@ puts "mgmt_clk: [llength $points] repeaters from the port at x $port_x um to the
 # The resizer's edits call back into the global router, which needs its own routes in the session.
 # It also destroys the wires of every net on a cell that it touches, so the wires are detached
 # while it works and the kept ones attached again after.
-set_top_layer_adjustments
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.1
 set long_nets [mark_long_nets]
 global_route -allow_congestion
 unmark_long_nets $long_nets
