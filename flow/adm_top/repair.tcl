@@ -156,9 +156,15 @@ report_electrical "after repair_design"
 report_backend_timing "after repair_design"
 puts "repair: repair_design [expr {[clock seconds] - $start}] s"
 
+# SETUP
+# Endpoints within the margin only, and no gate cloning: on the routed slice a clone sized here on
+# estimated nets drove a 400 ps slew once routed.
+set start [clock seconds]
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 100 -max_iterations 300 -verbose
+report_backend_timing "after setup repair"
+puts "repair: setup [expr {[clock seconds] - $start}] s"
+
 # HOLD
-# Hold buffers only. Setup met with margin on the extraction of top-backend-41f9d1c, and a gate
-# clone sized here on estimated nets drove a 400 ps slew once routed on the slice.
 set start [clock seconds]
 repair_timing -hold -hold_margin 10 -setup_margin 0 -skip_gate_cloning -verbose
 report_backend_timing "after hold repair"
