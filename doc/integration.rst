@@ -8,12 +8,16 @@ decision per pipeline per cycle, and software configures the block through the m
 on the west edge. Ports, fields, commands and orders are specified in doc/interface.rst, and the
 floorplan and the derivation of every budget in doc/plan.rst.
 
-The block is not signed off. Both levels are routed to GDS, and the whole sign-off runs of both
-end SIGNOFF OPEN. Every figure below names the run that measured it, and runs/runs.rst gives the
-commit of each run. The figures are those of the last routed builds:
+The slice is signed off and the top is not: the top's slew is still over the limit on 54 pins,
+and no whole sign-off run of the routed top has been made. Every figure below names the run that
+measured it, and runs/runs.rst gives the commit of each run. The figures are those of the last
+routed builds:
 
-- ``slice-backend-f4f227e``: the slice, on the final database of the flow of d85bc76,
-- ``top-backend-d09cc34``: the top on that slice, with ``make top-flat-timing`` over both levels.
+- ``slice-eco-4657c1b``: the slice, signed off by its whole sign-off run and again by the release
+  run ``release-slice-28eb8c2``,
+- ``top-repair-68a78b5``: the top on that slice, routed, repaired on its extraction and routed
+  again,
+- ``top-repair-68a78b5``, flat: ``make top-flat-timing``'s script over both final netlists.
 
 Placement and edges
 -------------------
@@ -187,53 +191,55 @@ Clocks
      - west edge, at the spine
 
 The specification allows at most 595 ps of insertion from the ``clk`` pin to every register and
-SRAM clock pin of the chip, with at most 100 ps of skew between them. We budget 240 ps in the top
-and 280 ps in a slice at SS. The chip's tree ends at the block's ``clk`` pin, and every arrival
-below is counted from that pin, with the 5% OCV derates. No Liberty model of ``adm_top`` is
-written, so the chip sees the block's insertion only through a flat timing run of both netlists
-with their parasitics, as ``make top-flat-timing`` does.
+SRAM clock pin of the chip, with at most 100 ps of skew between them. We budget 245 ps to the
+slices' clock pins in the top and 270 ps inside a slice at SS (doc/plan.rst, Clock tree). The
+chip's tree ends at the block's ``clk`` pin, and every arrival below is counted from that pin, with
+the 5% OCV derates. No Liberty model of ``adm_top`` is written, so the chip sees the block's
+insertion only through a flat timing run of both netlists with their parasitics, as
+``make top-flat-timing`` does.
 
-.. list-table:: Clock insertion from the ``clk`` pin
+.. list-table:: Clock insertion from the ``clk`` pin, late arrival
    :header-rows: 1
 
    * - sinks
-     - SS, late (ps)
-     - FF, late (ps)
+     - SS (ps)
+     - FF (ps)
      - budget
      - run
-   * - slice clock pins
-     - 212.9 to 225.3
+   * - slice clock pins (8)
+     - 231.2 to 237.5
      -
-     - 240 ps
-     - ``top-backend-d09cc34``, extracted
+     - 245 ps
+     - ``top-repair-68a78b5``, extracted
    * - inside one slice, from its clock pin
-     - 289.5, skew 53.3
-     - skew 44.0
-     - 280 ps
-     - ``slice-backend-f4f227e``
+     - 267.0, skew 79.0
+     - skew 58.2
+     - 270 ps
+     - ``slice-eco-4657c1b``
    * - top registers (1,082)
-     - 604.2 on average, 680.8 at the latest
+     - 452.2 to 507.6, 492.6 on average
      -
      - 595 ps
-     - ``top-backend-d09cc34``, extracted
-   * - every ``clk`` sink of the chip (53,786)
-     - 449.4 to 680.8, skew 231.4
-     - 303.1 to 440.0, skew 136.9
+     - ``top-repair-68a78b5``, extracted
+   * - every ``clk`` sink of the chip (54,682)
+     - 507.6 at the latest, skew 90.4
+     - 353.9 at the latest, skew 72.6
      - 595 ps, skew 100 ps
-     - ``top-backend-d09cc34``, flat
+     - ``top-repair-68a78b5``, flat
 
-The chip's sinks are the 1,082 top registers, 52,640 slice registers and the 80 SRAM clock pins.
-The misses come from the top's register tree, which the tree stage holds back by eleven delay
-buffers so that the ports into the slices keep their hold margin. Those registers are clocked 85
-to 160 ps after the slices' own. The latest sink is ``u_cfg_master/cfg_valid[1]``, and the
-earliest are the slices' SRAM read clocks, two tree levels above the leaves. The fix in hand
-removes the delay buffers and repairs the ports' hold in the data paths (doc/design_review.rst,
-DR-11). ``mgmt_clk`` reaches its top registers with 329.1 ps of insertion and 8.9 ps of skew at
-SS.
+The chip's sinks are the 1,082 top registers and the clock pins of the slices' registers and SRAMs.
+The clock enters on a repeated trunk of SLVT buffers from the pin to the spine centre,
+where the top's register tree and a symmetric trunk to the eight slices branch off. The top's
+register tree is built against the latency of the slices' registers that their timing view gives,
+with 6 delay buffers ahead of its root, so the top's registers sit inside the slices' window and
+the ports into the slices keep their hold by buffers in the data paths. At SS the latest sink is a
+pool-unit register and the earliest a slice register; at FF the latest is an SRAM write clock in
+``u_slice_3``. The same figures hold in shift mode. ``mgmt_clk`` enters on its own repeated trunk
+from the west pin to its tree and reaches its 469 top registers with 267.2 to 277.4 ps of insertion at SS.
 
 In shift mode the flat run finds no arrival at 10,960 of the ``clk`` sinks, because the timer
 passes no edge through a clock gate whose test enable is held high. They are counted apart, and the
-shift figures above are over the sinks that have one.
+shift figures are over the sinks that have one.
 
 Resets
 ------
@@ -328,7 +334,8 @@ Power and IR drop
 
 The power figures come from the workload run of the bench, with the SRAMs at the 1.2 mW (64x64)
 and 2.0 mW (256x64) that the specification gives. The static IR drop limit of 3% a rail is shared
-out as 1% inside a slice and 2% in the top, because the drops of the two levels add.
+out as 1% inside a slice and 2% in the top, because the drops of the two levels add. The top's
+check draws each slice's current, from the slice's own run, at the slice's supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -338,25 +345,23 @@ out as 1% inside a slice and 2% in the top, because the drops of the two levels 
      - limit
      - run
    * - slice power
-     - 67.9 mW
+     - 68.04 mW
      -
-     - ``slice-backend-f4f227e``
+     - ``slice-eco-4657c1b``
    * - block power, each slice at its own figure
-     - 551.2 mW
+     - 552.5 mW
      -
-     - ``top-backend-d09cc34``
+     - ``top-repair-68a78b5``
    * - slice static IR drop
-     - 0.77%
+     - 0.86% on VDD, 0.79% on VSS
      - 1%
-     - ``slice-backend-f4f227e``
+     - ``slice-eco-4657c1b``
    * - top static IR drop
-     - 8.45% on VSS, 7.84% on VDD
+     - 1.64% on VDD, 1.81% on VSS
      - 2%
-     - ``top-backend-d09cc34``
+     - ``top-repair-68a78b5``
 
-The top's drop is open. The check draws each slice's current at the slice's own supply terminal,
-which reads 4.5% to 7.8% on VDD, while the top's own cells read at most 3.7% (0.4% on average).
-The grid from the M9 bumps down to the slices' M6 pins needs more metal or more source points.
+Added up, the two levels take 2.50% (VDD) and 2.60% (VSS) of the 3% a rail.
 
 Hand-off views
 --------------
@@ -364,61 +369,44 @@ Hand-off views
 ``make views`` writes one folder a level from the final databases, build/handoff/adm_slice and
 build/handoff/adm_top, each with a SHA256SUMS file. The bank map is doc/bank_map.rst, written by
 scripts/bank_map.tcl. The SRAM macros' own LEF and Liberty come from the kit and are not part of
-the hand-off.
-
-The slice's folder was written by ``handoff-b15ef98`` from the slice rebuilt at 28cd5a7, with the
-RTL and flow of ``slice-backend-f4f227e`` and the outline fixed by the floorplan. The figures of
-this note are those of ``slice-backend-f4f227e``, and the rebuild's own are not yet recorded. The
-top's folder has not been written yet, because the top has not been routed again since
-``top-backend-d09cc34``. Its abstract script has been run on a top with its power grid, where
-it gave the 765 signal pins, ``VDD`` and ``VSS`` up to M9, and a blockage of M1 to M9 over the
-whole block.
+the hand-off. Both folders were written by ``handoff-7f03ecb``, from the final databases of
+``slice-eco-4657c1b`` and ``top-repair-68a78b5``.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-     - written by
    * - adm_top.gds
      - the block's layout with the eight slice layouts merged in. The kit's SRAMs have no layout,
        so their 80 cells are empty.
-     - not yet
    * - adm_top.v
      - the routed netlist with scan stitched, without fill, tap and decap cells. Each slice is an
        ``adm_slice`` instance.
-     - not yet
    * - adm_top.lef
      - abstract: outline, pins, and every layer blocked over the whole block
-     - not yet
    * - adm_top.spef
      - parasitics of the top's own nets
-     - not yet
    * - adm_top.func.sdc, adm_top.shift.sdc
      - constraints of each mode, copied from constraints/
-     - not yet
    * - adm_slice.gds
      - the slice's layout, its ten SRAM cells empty
-     - ``handoff-b15ef98``
    * - adm_slice.v
      - the routed slice netlist with scan stitched, without fill, tap and decap cells
-     - ``handoff-b15ef98``
    * - adm_slice.lef
      - abstract: outline, pins, and every layer that the slice uses (M1 to M6) blocked
-     - ``handoff-b15ef98``
    * - adm_slice_slow.lib, adm_slice_typical.lib, adm_slice_fast.lib
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written
-       in a session with that corner alone, from the netlist and its extracted parasitics
-     - ``handoff-b15ef98``
+       in a session with that corner alone, from the netlist and its extracted parasitics and
+       from the SDC without its driving cell
    * - adm_slice.spef
      - parasitics of the slice's nets
-     - ``handoff-b15ef98``
    * - adm_slice.func.sdc, adm_slice.shift.sdc
      - constraints of each mode, copied from constraints/
-     - ``handoff-b15ef98``
 
 ``make check-withdrawn`` reads both hand-off netlists together with every netlist and DEF that the
-flows write, and counts ``fakeregfile_128x64`` in each. The withdrawn macro must appear in none.
+flows write, and counts ``fakeregfile_128x64`` in each. The withdrawn macro must appear in none
+(none of the twelve files holds it in ``handoff-7f03ecb``).
 
 Each level has one SPEF and no SPEF per corner. The kit's extraction rules hold a single corner,
 so the final stage extracts once and the flow reads that file at SS, TT and FF alike. The corners
@@ -445,53 +433,19 @@ over with them.
    * - item
      - figure
      - run
-   * - slice setup at SS
-     - -37.9 ps on 152 endpoints (TNS -1.51 ns), the owner's admission test into the counter
-       banks' write data, about 26 stages
-     - ``slice-backend-f4f227e``
-   * - slice output setup
-     - -4.1 ps on 5 ``xbar_rsp_out`` ports
-     - ``slice-backend-f4f227e``
-   * - slice slew
-     - 438 pins over the 320 ps limit at SS (13 at TT, 21 at FF)
-     - ``slice-backend-f4f227e``
-   * - slice size
-     - 64,679 cells synthesized against the planned 24,000
-     - ``slice-backend-f4f227e``
-   * - top setup at SS
-     - -97.2 ps on 129 endpoints (TNS -3.99 ns): crossbar lanes between slices and 17 pool-unit
-       registers
-     - ``top-backend-d09cc34``
-   * - top hold
-     - -27.9 ps at SS on one endpoint, ``scan_in[0]`` into the scan input of
-       ``u_cfg_master/cfg_valid[1]``
-     - ``top-backend-d09cc34``
    * - top slew
-     - 927 pins over the 320 ps limit at SS (527 at TT, 511 at FF)
-     - ``top-backend-d09cc34``
-   * - top clock slew and port skew
-     - 210.6 ps of clock slew at TT against 60 ps, and 72.8 ps of port skew against 62.5 ps, at
-       ``u_cfg_master/cfg_valid[1]``, 136 um from its leaf buffer
-     - ``top-backend-d09cc34``
-   * - unconstrained ports
-     - the eight ``dec_data`` bits 5, reserved and tied low inside each slice. The top drives them
-       as constants since 6577ad2, which no routed run has yet.
-     - ``top-backend-d09cc34``
-   * - top IR drop
-     - 8.45% on VSS and 7.84% on VDD against 2%
-     - ``top-backend-d09cc34``
-   * - top mutants
-     - 25 of 30 caught (83.3% against 85%), control 16 of 20
-     - ``top-backend-d09cc34``
+     - 54 pins over the 320 ps limit at SS (26 at TT, 22 at FF), worst 459.3 ps on pool-unit gate
+       inputs
+     - ``top-repair-68a78b5``
+   * - top sign-off
+     - no whole run of the routed top: drc, bench, coverage and mutants not run on it
+     - ``top-repair-68a78b5``
    * - top die
      - 931.8 x 313.2 um against the planned 700 x 250 um
      - ``top-backend-d09cc34``
-   * - chip insertion and skew
-     - 680.8 ps against 595 ps and 231.4 ps against 100 ps at SS (440.0 ps and 136.9 ps at FF)
-     - ``top-backend-d09cc34``, flat
-   * - flat timing
-     - func SS setup -174.9 ps and hold -129.0 ps, shift SS hold -125.7 ps, FF setup met
-     - ``top-backend-d09cc34``, flat
+   * - slice size
+     - 67,928 cells synthesized against the planned 24,000
+     - ``slice-eco-4657c1b``
 
 Status registers to poll
 ------------------------

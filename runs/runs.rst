@@ -647,6 +647,56 @@ table.
      - not run
      - not run
      - not run
+   * - `top-rc-correlation <top-rc-correlation.rst>`_
+     - 41f9d1c database, fit in 79bda57 and 0fe1e5a
+     - ``adm_top``
+     - the top's placement and global-route estimates against its extraction, per layer and on
+       the worst paths; the fitted values reach global route on a new build (+28.8 ps), not yet
+       routed
+     - +28.8 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - not run
+     - die 931.8 x 313.2 um
+     - 28,425
+   * - `release-slice-28eb8c2 <release-slice-28eb8c2.rst>`_
+     - 28eb8c2, the build of 4657c1b
+     - ``adm_slice``
+     - ``signoff run --release``: SIGNOFF PASS, 29 checks; both final-netlist workload runs at 9
+       cycles and 8.0 decisions a cycle
+     - +0.15 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 24,270 um2
+     - 67,928
+   * - `top-repair-68a78b5 <top-repair-68a78b5.rst>`_
+     - 68a78b5 (repair), 7f03ecb (checks), on the route of 41f9d1c
+     - ``adm_top``
+     - routed repair in the chain: ``mgmt_clk`` port repeaters, 193 slew and 23 hold buffers,
+       rerouted to no violation; sign-off with ``--only``: all pass but slew (54 pins at SS);
+       flat timing met
+     - +19.9 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - die 931.8 x 313.2 um
+     - 28,273
+   * - `handoff-7f03ecb <handoff-7f03ecb.rst>`_
+     - 7f03ecb
+     - both
+     - ``make views`` on both final databases and the withdrawn-macro check over twelve files: none
+       holds the macro
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
@@ -654,7 +704,7 @@ with scan, less the ten macros. The area column gives the die and the utilizatio
 .. figure:: adm_top_routed.png
    :width: 600
 
-   The routed top of ``top-backend-41f9d1c``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
+   The routed top of ``top-repair-68a78b5``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
    the eight slices in two mirrored rows, their SRAM columns at the west and east edges, and the
    crossbar in the spine between the rows.
 

@@ -12,40 +12,40 @@ from an asynchronous management channel. The target is ASAP7, with 80 SRAM macro
 
 ## Targets
 
-**The design is not signed off.** Each figure below names its run and the commit that made it;
-runs/runs.rst lists the runs and runs/ holds their records. The slice figures come from
-`slice-eco-4657c1b` (RTL of f847ea0, flow of 4657c1b: the route and repair of 5626008, then the
-ECO with its flop swaps and two rounds of useful skew and hold), whose whole sign-off run reads
-SIGNOFF PASS with 28 checks passing. The top and flat figures come from `top-backend-41f9d1c` (RTL of e94d0a2, flow of
-41f9d1c), the first top routed on the routed slice's own views; its whole sign-off run was killed
-by the kernel for memory, beside the slice's run, so its checks were run again with `--only`
-(without drc, lvs, gatesim, mutants, bench and coverage), and flat timing was run over both final
-netlists with the slice of 4657c1b.
+**The design is not signed off.** The slice is: its whole sign-off run and its release run read
+SIGNOFF PASS. The top is not: slew is still over the limit on 54 pins. Each figure below names its
+run and the commit that made it; runs/runs.rst lists the runs and runs/ holds their records. The
+slice figures come from `slice-eco-4657c1b` (RTL of f847ea0, flow of 4657c1b), whose whole run and
+release run (`release-slice-28eb8c2`, checkout of 28eb8c2) read SIGNOFF PASS with 28 and 29 checks
+passing. The top figures come from `top-repair-68a78b5` (RTL of e94d0a2, flow of 41f9d1c to
+detailed route and of 68a78b5 from the routed repair on), checked by sign-off with `--only`
+(without drc, bench, coverage and mutants), and flat timing ran over both final netlists of that
+pair.
 
 | target | specification | measured | run (commit) | status |
 |---|---|---|---|---|
-| decision latency, port to port | at most 9 cycles | exactly 9 for each of 12,008 decisions, on the RTL and on the top's synthesized netlist (48 runs); the final netlists not yet run | `mutants-fc09d71` (bench of 1cb0b91, RTL of 71d5986) | met on RTL |
-| decisions per cycle, 8 pipelines | at least 8.0 | 8.000, with eight decisions in every cycle of the 1,200-cycle window | `mutants-fc09d71` (1cb0b91) | met on RTL |
-| egress busy denials, uniform load | reported | 625 ppm (6 of 9,600 in the window) | `mutants-fc09d71` (1cb0b91) | reported |
+| decision latency, port to port | at most 9 cycles | exactly 9 for each of 12,008 decisions of the workload, on the RTL and in sign-off's gate-level runs of both final netlists (four starts each: the slice's inside the RTL top, the top's with the slices' RTL) | `release-slice-28eb8c2` (28eb8c2), `top-repair-68a78b5` (7f03ecb), bench of 1cb0b91 | met |
+| decisions per cycle, 8 pipelines | at least 8.0 | 8.000, with eight decisions in every cycle of the 1,200-cycle window, on the RTL and on both final netlists | as above | met |
+| egress busy denials, uniform load | reported | 625 ppm (6 of 9,600 in the window), the same on the RTL and both final netlists | as above | reported |
 | core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | -35.3 ps, TNS -0.37 ns on the RC fitted to extraction (-2.5 ps on the platform's RC values) | `slice-backend-5626008` (5626008), `slice-place-f847ea0` (f847ea0) | met |
 | core clock, slice routed | 800 MHz, setup and hold at SS and FF | met in the whole sign-off run: slack 36 of 36 items (setup worst +0.2 ps at SS in the flow's extraction, hold +6.1 ps at FF); before the ECO rounds -21.0 ps on 5 endpoints, outputs -20.3 ps on 12 ports and hold -9.9 ps (5626008) | `slice-eco-4657c1b` whole run (4657c1b) | met |
-| core clock, top | same | met: sign-off's slack check passes every setup and hold item with the slice's views (setup +20.6 ps at SS in the pool unit, hold +2.9 ps at FF); it fails only on the two pending rows that this run made stale (-97.2 ps and -27.9 ps in d09cc34) | `top-backend-41f9d1c` sign-off with `--only` (41f9d1c) | met |
-| core clock, flat over both levels | same | func at SS: setup +0.2 ps, hold +14.6 ps over both final netlists (setup -174.9 ps and hold -129.0 ps in d09cc34); func at FF: setup +228.7 ps, hold +2.9 ps; shift at SS: hold +21.4 ps, over the sinks that have an arrival there (10,960 slice sinks behind clock gates whose test enable is held high have none); shift at FF: hold +2.9 ps; no session reports a miss | `top-backend-41f9d1c` flat (41f9d1c with the slice of 4657c1b) | met in both modes at SS and FF |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, among them slack (36 of 36 items; setup +0.15 ps, hold +5.3 ps), electrical, clocks, IR, drc, lvs, 24 netlist simulations and mutants (28 of 30, 19 of 20) | `slice-eco-4657c1b` whole run (4657c1b) | met |
-| top sign-off | SIGNOFF PASS | not signed off. The whole run was killed for memory after 12 checks; the run with `--only` reads: electrical open on slew; slack, clocks, constrained and IR pass every item and fail only on the pending rows that this top made stale; routing, power, macros, sdc, exceptions, corners and parasitics pass; levels failed there, since the slice's own run was not where the top looked for it, and passes once the configuration names it (94e2cd8) | `top-backend-41f9d1c` (41f9d1c) | open |
-| slew | at most 320 ps | slice: none over at any corner; top 118 pins over at SS (24 at TT, 20 at FF), worst 588.1 ps at the input of the `mgmt_clk` root buffer and 408.5 ps in the pool unit (927 pins in d09cc34) | `slice-eco-4657c1b`, `top-backend-41f9d1c` | met at the slice, open at the top |
-| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | flat over the chip: 507.5 ps at SS at a pool-unit register (680.8 ps in d09cc34) and 354.1 ps at FF at an SRAM write clock, the same in shift mode; slice alone 267.0 ps at SS | `top-backend-41f9d1c` flat, `slice-eco-4657c1b` | met at SS and FF |
-| skew | at most 100 ps over the chip | flat over the chip: 90.9 ps at SS over 54,682 sinks (231.4 ps in d09cc34), 72.8 ps at FF; slice alone 79.0 ps at SS and 58.2 ps at FF | `top-backend-41f9d1c` flat, `slice-eco-4657c1b` | met at SS and FF |
-| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS (whole run); top 1.64% on VDD and 1.81% on VSS with each slice drawing its own run's 68.04 mW (8.45% and 7.84% in d09cc34); 2.50% and 2.60% for both levels together | `slice-eco-4657c1b`, `top-backend-41f9d1c` (sign-off with `--only ir,power,levels`) | met |
+| core clock, top | same | met: sign-off's slack check passes all 36 items (setup +19.9 ps at SS and hold +9.9 ps in the flow's extraction) | `top-repair-68a78b5` sign-off with `--only` (7f03ecb) | met |
+| core clock, flat over both levels | same | func at SS: setup +0.2 ps, hold +14.6 ps over both final netlists; func at FF: setup +228.6 ps, hold +5.0 ps; shift at SS: hold +21.4 ps and at FF +6.2 ps, over the sinks that have an arrival there (10,960 slice sinks behind clock gates whose test enable is held high have none); no session reports a miss | `top-repair-68a78b5` flat (68a78b5 with the slice of 4657c1b) | met in both modes at SS and FF |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run (28 checks) and in the release run (29 checks, with the record check): slack 36 of 36 items (setup +0.15 ps, hold +5.3 ps), electrical, clocks, IR, drc, lvs, 24 netlist simulations and mutants (28 of 30, 19 of 20) | `slice-eco-4657c1b` (4657c1b), `release-slice-28eb8c2` (28eb8c2) | met |
+| top sign-off | SIGNOFF PASS | not signed off. With `--only` (no drc, bench, coverage, mutants) every check passes but electrical: slew on 54 pins at SS. Slack, clocks, constrained, gatesim (24 runs), equiv, crossings, grid, power, macros, sdc, exceptions, lvs, routing, IR, levels, grid and the rest pass. No whole run of this top has been made | `top-repair-68a78b5` (7f03ecb) | open |
+| slew | at most 320 ps | slice: none over at any corner; top 54 pins over at SS (26 at TT, 22 at FF), worst 459.3 ps in the pool unit. The `mgmt_clk` root buffer's input (588.1 ps in 41f9d1c) is now on repeaters; 118 pins at SS before the routed repair | `slice-eco-4657c1b`, `top-repair-68a78b5` | met at the slice, open at the top |
+| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | flat over the chip: 507.6 ps at SS at a pool-unit register and 353.9 ps at FF at an SRAM write clock; slice alone 267.0 ps at SS | `top-repair-68a78b5` flat, `slice-eco-4657c1b` | met at SS and FF |
+| skew | at most 100 ps over the chip | flat over the chip: 90.4 ps at SS over 54,682 sinks, 72.6 ps at FF; slice alone 79.0 ps at SS and 58.2 ps at FF | `top-repair-68a78b5` flat, `slice-eco-4657c1b` | met at SS and FF |
+| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS; top 1.64% on VDD and 1.81% on VSS with each slice drawing its own run's 68.04 mW; 2.50% and 2.60% for both levels together | `slice-eco-4657c1b`, `top-repair-68a78b5` | met |
 | slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 67,928 synthesized and 73,885 routed with the RTL of f847ea0 (64,679 and 71,610 in f4f227e) | `slice-eco-4657c1b` | open (planned size corrected in doc/plan.rst) |
-| top cells | planned 16,000, limit 32,000 | 28,053 routed | `top-backend-41f9d1c` (41f9d1c) | met |
+| top cells | planned 16,000, limit 32,000 | 28,273 routed | `top-repair-68a78b5` | met |
 | slice outline | 220.32 x 110.16 um (23,790 to 24,760 um2) at 52% utilization | 24,270.5 um2, 56.1% routed with macros | `slice-backend-5626008` (5626008) | met |
 | top outline | at most 296,000 um2, two rows of four slices, channels at most 12 um | 931.8 x 313.2 um (291,847 um2), 9.94 um channels | `top-backend-d09cc34` (d09cc34) | met (larger than the planned 700 x 250 um) |
-| SLVT share | at most 25% of cells | slice 20.6%, top 13.1% | `slice-eco-4657c1b`, `top-backend-41f9d1c` | met |
+| SLVT share | at most 25% of cells | slice 20.6%, top 13.0% | `slice-eco-4657c1b`, `top-repair-68a78b5` | met |
 | routing layers | slice M1-M6, top M1-M7 | slice M1 to M6 (`make check-layers`), top M1 to M7 (wire on M7, none on M8 and M9 but the grid) | `slice-eco-4657c1b`, `top-backend-41f9d1c` | met |
 | mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 26 of 30 and 17 of 20; slice 28 of 30 and 19 of 20 again in the whole run of 5626008 (survivors 18 and 20 of the whole draw, 105 of the control draw). The top passes because the owner's rework took old survivor 23 out of the draw, not through a better test; survivors 9 and 18 are reached by no test within the specification | `mutants-fc09d71` (71d5986) | met, with survivors listed |
 | coverage | 90% of lines and branches | top 99.3% and 97.5% (bench before 1cb0b91); slice 99.5% and 97.6% | `slice-place-f847ea0` (f847ea0), `slice-backend-5626008` (5626008) | met |
-| withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in every netlist and DEF of the slice and its hand-off, and in the top's synthesized netlist; the top's placed, final and hand-off files not yet read | `handoff-b15ef98` (b15ef98, slice rebuilt at 28cd5a7) | open until the top's files are read |
+| withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in each of the twelve files: synthesized, placed, final and hand-off netlists and DEFs of both levels (output below) | `handoff-7f03ecb` (7f03ecb) | met |
 
 ## What is closed and what is open
 
@@ -73,22 +73,42 @@ synthesis to GDS with the top's own flops in scan, a shift through all nine top 
 eight slices on the final netlists, the top's own checks (channels, layers, SLVT share, the 80
 SRAMs) and flat timing of both levels with the chip's insertion and skew.
 
-Closed in `slice-eco-4657c1b` and `top-backend-41f9d1c`: the slice is signed off (its whole run
-reads SIGNOFF PASS), after the ECO moved the last failing flops to SLVT and two rounds of useful
-skew and hold repair ran on the routed slice. The top was routed for the first time on the routed
-slice's own views: its own setup and hold, the clocks, the reserved `dec_data` ports, levels and
-the IR drop pass in sign-off, and the slices' reset runs on a repeated trunk. Flat over both final
-netlists, the chip meets setup, hold, insertion and skew in both modes at SS and FF.
+Closed in `slice-eco-4657c1b` and its release run: the slice is signed off (whole run and
+release run SIGNOFF PASS), after the ECO moved the last failing flops to SLVT and two rounds of
+useful skew and hold repair ran on the routed slice. Closed in `top-backend-41f9d1c` and
+`top-repair-68a78b5`: the top, routed on the routed slice's own views, meets its own setup and
+hold, the clocks, the reserved `dec_data` ports, levels and the IR drop in sign-off; its repair
+stage on the extracted routed database is in the chain, puts the `mgmt_clk` port on repeaters and
+took the slew misses from 118 to 54. Flat over both final netlists, the chip meets setup, hold,
+insertion and skew in both modes at SS and FF. Both final netlists run the workload in sign-off's
+gate-level simulation with exactly nine cycles of latency and 8.0 decisions a cycle. `make views`
+wrote both hand-off folders, and the withdrawn macro is in none of the twelve netlists and DEFs
+(`handoff-7f03ecb`):
 
-Open, each listed in signoff/pending with its figure and cause: the top's slew (118 pins at SS,
-worst at the `mgmt_clk` root buffer's input), a whole sign-off run of the top that finishes (the
-kernel killed this top's for memory beside the slice's run; its checks on the routed top were run
-again with `--only`, and drc, lvs, gatesim, mutants, bench and coverage were not run on it), and
-the slice size against the plan. The top has no repair stage after detailed routing in its chain
-yet, and its estimates are not fitted to its extraction (the slice's are,
-`slice-rc-correlation`). doc/plan.rst, doc/design_review.rst and runs/ record the causes;
-doc/integration.rst still gives the figures of `slice-backend-f4f227e` and `top-backend-d09cc34`
-and is not yet brought up to these runs.
+```
+ok   build/adm_slice/synth/orfs/results/asap7/adm_slice/base/1_2_yosys.v: 0 x fakeregfile_128x64 (68 modules)
+ok   build/adm_slice/synth/1_synth.v: 0 x fakeregfile_128x64 (68 modules)
+ok   build/adm_slice/place/3_place.def: 0 x fakeregfile_128x64 (71305 components)
+ok   build/adm_slice/final/6_final.v: 0 x fakeregfile_128x64 (1 modules)
+ok   build/adm_slice/final/6_final.def: 0 x fakeregfile_128x64 (395012 components)
+ok   build/handoff/adm_slice/adm_slice.v: 0 x fakeregfile_128x64 (1 modules)
+ok   build/adm_top/synth/orfs/results/asap7/adm_top/base/1_2_yosys.v: 0 x fakeregfile_128x64 (22 modules)
+ok   build/adm_top/synth/1_synth.v: 0 x fakeregfile_128x64 (22 modules)
+ok   build/adm_top/place/3_place.def: 0 x fakeregfile_128x64 (33115 components)
+ok   build/adm_top/final/6_final.v: 0 x fakeregfile_128x64 (1 modules)
+ok   build/adm_top/final/6_final.def: 0 x fakeregfile_128x64 (324255 components)
+ok   build/handoff/adm_top/adm_top.v: 0 x fakeregfile_128x64 (1 modules)
+check_withdrawn_macro: 12 files, 0 failed
+```
+
+Open, each listed in signoff/pending with its figure and cause: the top's slew (54 pins at SS, in
+the pool unit, where the routed repair's route moved far more wires than it changed), a whole
+sign-off run of the top (drc, bench, coverage and mutants were not run on this top; CI runs bench,
+coverage and mutants on every landing), the top's release run, and the slice size against the
+plan. The slice's release run has been made. The top's estimates are now fitted to its extraction
+(`top-rc-correlation`, 0fe1e5a); a top built with them reached global route (+28.8 ps) and has not
+been routed. doc/release.rst is not yet written. doc/plan.rst, doc/design_review.rst and runs/
+record the causes, and doc/integration.rst gives the figures of these runs.
 
 ## Use
 
@@ -108,7 +128,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make views` | the hand-off views of both levels from their final databases, one folder a level under build/handoff (doc/integration.rst lists the files) |
 | `make check-withdrawn` | counts `fakeregfile_128x64` in every netlist and DEF that the flows and `make views` write, and fails on a file that is missing |
 | `make top-global-route`, `make top-finish`, `make top-gds` | the top's power grid, clock tree, routing and GDS |
-| `make top-repair` | the top's slew and hold repair on its extracted routed database, with the changed nets routed again; outside the chain to the final database until a run has judged it |
+| `make top-repair` | the top's repair on its extracted routed database: `mgmt_clk` port repeaters, slew, setup within 10 ps and hold, with only the changed nets routed again and a retry where the router stops with DRT-1231; in the chain to `make top-finish` (runs/top-repair-68a78b5.rst) |
 | `make top-flat-estimate` | flat timing of the top's tree stage (placement parasitics) beside the routed slice's netlist and SPEF, with the chip's insertion and skew |
 | `make top-rc-correlation` | the top's global-route and placement estimates against its extraction, per layer, net and path |
 | `make top-ir` | static drop of each top rail on the pdn database, with sign-off's resistances and bump points, worst node by layer from M9 to the slice pins |
