@@ -67,7 +67,11 @@ rerouted far more than the changed nets. Its first attempt stopped in the third 
 on ``u_pool_unit/sum_q[67]`` (D), a pin that the repair had not touched, after 1 h 50 min. The
 stage's retry took that net's wire away too and routed again from the repaired database: 9,669,
 152, 67, 2, 1, 1 and 0 violations in 2 h 4 min, 39.7 GB at its peak, with no antenna violation.
-Why the kept wires did not hold, as they did on the slice, is not yet known.
+Why the kept wires did not hold, as they did on the slice, is not yet known. The repaired
+database keeps them: on a sample of every 25th net, 1,222 of 1,233 signal nets have the same
+guides as in the routed database, and 1,231 of 1,242 nets the same count of wire shapes (the other
+11 have none and were routed again). The fill that the stage restores is the remaining difference
+from the slice's stage, which does not put fill back; it has not been tried without.
 
 The make of the stage was terminated at 00:55, during the retry, by a kill meant for the other
 build's make, whose command line it matched. The router went on and wrote route/5_3_repair.odb
