@@ -70,8 +70,10 @@ stage's retry took that net's wire away too and routed again from the repaired d
 Why the kept wires did not hold, as they did on the slice, is not yet known. The repaired
 database keeps them: on a sample of every 25th net, 1,222 of 1,233 signal nets have the same
 guides as in the routed database, and 1,231 of 1,242 nets the same count of wire shapes (the other
-11 have none and were routed again). The fill that the stage restores is the remaining difference
-from the slice's stage, which does not put fill back; it has not been tried without.
+11 have none and were routed again). The fill is the difference from the slice that remains: the slice is
+routed without fill and filled at finish, while the top's rows are filled with decap before its
+first detailed route, and its repair stage puts that fill back before the route. A route without
+the restored fill has not been tried.
 
 The make of the stage was terminated at 00:55, during the retry, by a kill meant for the other
 build's make, whose command line it matched. The router went on and wrote route/5_3_repair.odb
