@@ -96,26 +96,31 @@ if {[llength $port_loads] != 1} {
     error "mgmt_clk drives [llength $port_loads] pins, expected the tree's root buffer alone"
 }
 set root_pin [lindex $port_loads 0]
-set root_box [[$root_pin getInst] getBBox]
-set root_x [expr {[$root_box xMin] / double($micron)}]
-set root_y [expr {[$root_box yMin] / double($micron)}]
-set port_box [[lindex [[$block findBTerm mgmt_clk] getBPins] 0] getBBox]
-set port_x [expr {[$port_box xMax] / double($micron) + 4.0}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
-set step 120.0
-set count [expr {int(ceil(hypot($root_x - $port_x, $root_y - $port_y) / $step))}]
-set points [list [list $port_x $port_y]]
-for {set i 1} {$i < $count} {incr i} {
-    lappend points [list [expr {$port_x + ($root_x - $port_x) * $i / $count}] [expr {$port_y + ($root_y - $port_y) * $i / $count}]]
-}
-$root_pin disconnect
-$root_pin connect [add_clock_chain mgmt_clk_port BUFx12f_ASAP7_75t_SL $port_net $points]
-foreach net [$block getNets] {
-    if {[string match mgmt_clk_port_* [$net getName]]} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
+if {[string match mgmt_clk_port_buffer_* [[$root_pin getInst] getName]]} {
+    # A second round finds the port on the repeaters of the first.
+    puts "mgmt_clk: the port drives [[$root_pin getInst] getName], already on repeaters"
+} else {
+    set root_box [[$root_pin getInst] getBBox]
+    set root_x [expr {[$root_box xMin] / double($micron)}]
+    set root_y [expr {[$root_box yMin] / double($micron)}]
+    set port_box [[lindex [[$block findBTerm mgmt_clk] getBPins] 0] getBBox]
+    set port_x [expr {[$port_box xMax] / double($micron) + 4.0}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
+    set step 120.0
+    set count [expr {int(ceil(hypot($root_x - $port_x, $root_y - $port_y) / $step))}]
+    set points [list [list $port_x $port_y]]
+    for {set i 1} {$i < $count} {incr i} {
+        lappend points [list [expr {$port_x + ($root_x - $port_x) * $i / $count}] [expr {$port_y + ($root_y - $port_y) * $i / $count}]]
     }
+    $root_pin disconnect
+    $root_pin connect [add_clock_chain mgmt_clk_port BUFx12f_ASAP7_75t_SL $port_net $points]
+    foreach net [$block getNets] {
+        if {[string match mgmt_clk_port_* [$net getName]]} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+        }
+    }
+    puts "mgmt_clk: [llength $points] repeaters from the port at x $port_x um to the root buffer at x $root_x um"
 }
-puts "mgmt_clk: [llength $points] repeaters from the port at x $port_x um to the root buffer at x $root_x um"
 
 # GUIDES FOR THE RESIZER
 # The resizer's edits call back into the global router, which needs its own routes in the session.
@@ -216,6 +221,10 @@ proc fill_masters {vt} {
     lappend masters [[ord::get_db] findMaster FILLER_ASAP7_75t_$vt] [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$vt]
     return [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} $masters]
 }
+# New fill cells are named by round (REPAIR_FILL, REPAIR2_FILL), so that a second round's names
+# stay clear of the first's.
+regexp {repair[0-9]*} [file tail $::env(OUTPUT)] round
+set fill_prefix [string toupper $round]_FILL
 set restored 0
 set refilled 0
 set new_fill 0
@@ -258,7 +267,7 @@ foreach entry $fill {
         lassign $gap low high
         foreach candidate [fill_masters $vt] {
             while {$low + [$candidate getWidth] <= $high} {
-                set inst [odb::dbInst_create $block $candidate REPAIR_FILL_$new_fill]
+                set inst [odb::dbInst_create $block $candidate ${fill_prefix}_$new_fill]
                 $inst setOrient $orient
                 $inst setLocation $low $y
                 $inst setPlacementStatus PLACED

@@ -149,32 +149,46 @@ $(TOP)/route/5_2_route.odb: $(TOP)/digest/detail_route
 # REPAIR ON THE ROUTED DATABASE
 # Slew and hold are repaired on the extracted routed top, sizing first, and the mgmt_clk port gets
 # its repeaters; the changed nets are routed again around the kept wires. The extraction runs in a
-# session of its own, as does the route.
+# session of its own, as does the route. The router routes the new nets around the kept wires in
+# its first passes and then repairs the shorts that they leave by routing their neighbours again,
+# which in the pool unit made nets longer that had met the slew limit (top-repair-68a78b5). A
+# second round repairs those on the extraction of the first round's route.
 $(eval $(call top_digest,route_parasitics,$(TOP)/route/5_2_route.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
 $(TOP)/route/5_2_route.spef: $(TOP)/digest/route_parasitics
 	$(call run_backend_stage,extract,$(TOP)/route/5_2_route.odb,$@)
 
-$(eval $(call top_digest,repair,$(TOP)/route/5_2_route.odb $(TOP)/route/5_2_route.spef flow/adm_top/repair.tcl flow/adm_top/long_nets.tcl $(TOP_BACKEND)))
-$(TOP)/route/5_3_repair_placed.odb: $(TOP)/digest/repair
-	mkdir -p $(@D) && $(TOP_BACKEND_ENV) INPUT=$(TOP)/route/5_2_route.odb SPEF=$(TOP)/route/5_2_route.spef OUTPUT=$@ \
-		$(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/adm_top/repair.tcl 2>&1 | tee $(basename $@).log
+# $(1) round, $(2) routed database it repairs, $(3) that database's extraction, $(4) placed output,
+# $(5) routed output. The route can stop with DRT-1231 on a pin that the repair never touched. Each
+# such pin's net then loses its wire as well, and the route starts again, three times at most.
+define top_repair_round
+$$(eval $$(call top_digest,$(1),$(2) $(3) flow/adm_top/repair.tcl flow/adm_top/long_nets.tcl $$(TOP_BACKEND)))
+$(4): $$(TOP)/digest/$(1)
+	mkdir -p $$(@D) && $$(TOP_BACKEND_ENV) INPUT=$(2) SPEF=$(3) OUTPUT=$$@ \
+		$$(OPENROAD) -exit -no_init -threads $$(TOP_THREADS) flow/adm_top/repair.tcl 2>&1 | tee $$(basename $$@).log
 
-# The route can stop with DRT-1231 on a pin that the repair never touched. Each such pin's net then
-# loses its wire as well, and the route starts again, three times at most.
-$(eval $(call top_digest,repair_route,$(TOP)/route/5_3_repair_placed.odb flow/adm_top/repair_route.tcl $(TOP_BACKEND)))
-$(TOP)/route/5_3_repair.odb: $(TOP)/digest/repair_route
-	rm -f $(basename $@).stops
-	export STOPS=$(basename $@).stops; for attempt in 1 2 3; do \
-		if $(call run_backend_stage,repair_route,$(TOP)/route/5_3_repair_placed.odb,$@); then exit 0; fi; \
-		cp $(basename $@).log $(basename $@).attempt$$attempt.log; \
-		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(basename $@).log > $(basename $@).stops.new; \
-		test -s $(basename $@).stops.new || exit 1; \
-		cat $(basename $@).stops.new >> $(basename $@).stops; rm $(basename $@).stops.new; \
+$$(eval $$(call top_digest,$(1)_route,$(4) flow/adm_top/repair_route.tcl $$(TOP_BACKEND)))
+$(5): $$(TOP)/digest/$(1)_route
+	rm -f $$(basename $$@).stops
+	export STOPS=$$(basename $$@).stops; for attempt in 1 2 3; do \
+		if $$(call run_backend_stage,repair_route,$(4),$$@); then exit 0; fi; \
+		cp $$(basename $$@).log $$(basename $$@).attempt$$$$attempt.log; \
+		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$(basename $$@).log > $$(basename $$@).stops.new; \
+		test -s $$(basename $$@).stops.new || exit 1; \
+		cat $$(basename $$@).stops.new >> $$(basename $$@).stops; rm $$(basename $$@).stops.new; \
 	done; exit 1
+endef
 
-$(eval $(call top_digest,finish,$(TOP)/route/5_3_repair.odb flow/adm_top/finish.tcl $(TOP_BACKEND)))
+$(eval $(call top_repair_round,repair,$(TOP)/route/5_2_route.odb,$(TOP)/route/5_2_route.spef,$(TOP)/route/5_3_repair_placed.odb,$(TOP)/route/5_3_repair.odb))
+
+$(eval $(call top_digest,repair_parasitics,$(TOP)/route/5_3_repair.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
+$(TOP)/route/5_3_repair.spef: $(TOP)/digest/repair_parasitics
+	$(call run_backend_stage,extract,$(TOP)/route/5_3_repair.odb,$@)
+
+$(eval $(call top_repair_round,repair2,$(TOP)/route/5_3_repair.odb,$(TOP)/route/5_3_repair.spef,$(TOP)/route/5_4_repair2_placed.odb,$(TOP)/route/5_4_repair2.odb))
+
+$(eval $(call top_digest,finish,$(TOP)/route/5_4_repair2.odb flow/adm_top/finish.tcl $(TOP_BACKEND)))
 $(TOP)/final/6_final.odb: $(TOP)/digest/finish
-	$(call run_backend_stage,finish,$(TOP)/route/5_3_repair.odb,$@)
+	$(call run_backend_stage,finish,$(TOP)/route/5_4_repair2.odb,$@)
 
 # GDS
 # The slice's layout is merged once the slice flow has streamed it; until then the merge stops on the
@@ -203,7 +217,7 @@ top-pdn: $(TOP)/pdn/3_pdn.odb
 top-cts: $(TOP)/cts/4_cts.odb
 top-global-route: $(TOP)/route/5_1_grt.odb
 top-detail-route: $(TOP)/route/5_2_route.odb
-top-repair: $(TOP)/route/5_3_repair.odb
+top-repair: $(TOP)/route/5_4_repair2.odb
 top-finish: $(TOP)/final/6_final.odb
 top-gds: $(TOP)/final/6_final.gds
 
@@ -233,7 +247,7 @@ top-rc-correlation: $(TOP)/route/5_1_grt.odb $(TOP)/final/6_final.odb
 # TOP CHECKS
 # Channels, layers, SLVT share and the 80 SRAMs, on the latest stage unless TOP_CHECK_DB names one.
 TOP_CHECK_DB ?= $(lastword $(wildcard $(TOP)/place/3_place.odb $(TOP)/pdn/3_pdn.odb $(TOP)/cts/4_cts.odb \
-	$(TOP)/route/5_1_grt.odb $(TOP)/route/5_2_route.odb $(TOP)/route/5_3_repair.odb $(TOP)/final/6_final.odb))
+	$(TOP)/route/5_1_grt.odb $(TOP)/route/5_2_route.odb $(TOP)/route/5_3_repair.odb $(TOP)/route/5_4_repair2.odb $(TOP)/final/6_final.odb))
 SLICE_CHECK_DB ?= $(lastword $(wildcard $(SLICE)/place/3_place.odb $(SLICE)/final/6_final.odb))
 
 .PHONY: top-check top-test-checks
