@@ -117,7 +117,7 @@ $(SLICE_VIEWS)/adm_slice_FF.lib: $(TOP)/digest/slice_views
 TOP_THREADS := 4
 TOP_BACKEND_ENV = $(TOP_STAGE_ENV) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST) SLICE_LATENCY=$(SLICE_LATENCY)
 run_backend_stage = mkdir -p $(dir $(3)) && $(TOP_BACKEND_ENV) INPUT=$(2) OUTPUT=$(3) \
-	$(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/adm_top/$(1).tcl 2>&1 | tee $(basename $(3)).log
+	$(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/adm_top/$(1).tcl 2>&1 | tee $(basename $(3))$(4).log
 
 TOP_BACKEND := $(TOP_COMMON) flow/adm_top/backend.tcl $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 
@@ -152,10 +152,11 @@ $(TOP)/route/5_2_route.odb: $(TOP)/digest/detail_route
 # session of its own, as does the route. The router routes the new nets around the kept wires in
 # its first passes and then repairs the shorts that they leave by routing their neighbours again,
 # which in the pool unit made nets longer that had met the slew limit (top-repair-68a78b5). A
-# second round repairs those on the extraction of the first round's route.
+# second round repairs those on the extraction of the first round's route. An extraction writes
+# its log as ROUTE_extract.log, beside the route's own ROUTE.log.
 $(eval $(call top_digest,route_parasitics,$(TOP)/route/5_2_route.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
 $(TOP)/route/5_2_route.spef: $(TOP)/digest/route_parasitics
-	$(call run_backend_stage,extract,$(TOP)/route/5_2_route.odb,$@)
+	$(call run_backend_stage,extract,$(TOP)/route/5_2_route.odb,$@,_extract)
 
 # $(1) round, $(2) routed database it repairs, $(3) that database's extraction, $(4) placed output,
 # $(5) routed output. The route can stop with DRT-1231 on a pin that the repair never touched. Each
@@ -182,7 +183,7 @@ $(eval $(call top_repair_round,repair,$(TOP)/route/5_2_route.odb,$(TOP)/route/5_
 
 $(eval $(call top_digest,repair_parasitics,$(TOP)/route/5_3_repair.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
 $(TOP)/route/5_3_repair.spef: $(TOP)/digest/repair_parasitics
-	$(call run_backend_stage,extract,$(TOP)/route/5_3_repair.odb,$@)
+	$(call run_backend_stage,extract,$(TOP)/route/5_3_repair.odb,$@,_extract)
 
 $(eval $(call top_repair_round,repair2,$(TOP)/route/5_3_repair.odb,$(TOP)/route/5_3_repair.spef,$(TOP)/route/5_4_repair2_placed.odb,$(TOP)/route/5_4_repair2.odb))
 
