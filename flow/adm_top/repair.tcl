@@ -155,8 +155,15 @@ report_electrical "extraction read again"
 # The routed nets keep their extracted parasitics, and repair_design sizes a driver before it
 # buffers. A new buffer's nets have no parasitics until the next extraction (EST-0027), so the
 # stage is judged on the extraction after its route, never on the figures below.
+# Wire buffers are BUFx4f or stronger here. The new nets have no parasitics, and on wire-load
+# estimates the resizer drove long wires with BUFx2: 214 of the top's wire buffers after the second
+# round are BUFx2, and two of the three nets over the slew limit then are driven by one
+# (top-repair2-ed2e843). Hold repair may still use them.
+set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+set_dont_use $weak_buffers
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 5 -verbose
+unset_dont_use $weak_buffers
 report_electrical "after repair_design"
 report_backend_timing "after repair_design"
 puts "repair: repair_design [expr {[clock seconds] - $start}] s"

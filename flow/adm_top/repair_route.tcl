@@ -35,10 +35,16 @@ foreach net [$block getNets] {
 puts "repair route: $destroyed wires destroyed at stop pins, $unrouted nets to route"
 
 # DETAILED ROUTE
-# The options of the first detailed route.
-set start [clock seconds]
-detailed_route -output_drc $reports.drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
-puts "repair route: detailed route [expr {[clock seconds] - $start}] s"
+# The options of the first detailed route. A round that changed nothing leaves no net to route,
+# and the router, whose first two passes cross the whole die in any case, is not started.
+if {$unrouted} {
+    set start [clock seconds]
+    detailed_route -output_drc $reports.drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
+    puts "repair route: detailed route [expr {[clock seconds] - $start}] s"
+} else {
+    file delete $reports.drc.rpt
+    puts "repair route: nothing to route"
+}
 check_antennas -report_file $reports.antenna.rpt
 
 # REPORTS

@@ -152,7 +152,8 @@ $(TOP)/route/5_2_route.odb: $(TOP)/digest/detail_route
 # session of its own, as does the route. The router routes the new nets around the kept wires in
 # its first passes and then repairs the shorts that they leave by routing their neighbours again,
 # which in the pool unit made nets longer that had met the slew limit (top-repair-68a78b5). A
-# second round repairs those on the extraction of the first round's route. An extraction writes
+# second round repairs those on the extraction of the first round's route, and a third what the
+# second's route leaves; a round with nothing to repair starts no router. An extraction writes
 # its log as ROUTE_extract.log, beside the route's own ROUTE.log.
 $(eval $(call top_digest,route_parasitics,$(TOP)/route/5_2_route.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
 $(TOP)/route/5_2_route.spef: $(TOP)/digest/route_parasitics
@@ -187,9 +188,15 @@ $(TOP)/route/5_3_repair.spef: $(TOP)/digest/repair_parasitics
 
 $(eval $(call top_repair_round,repair2,$(TOP)/route/5_3_repair.odb,$(TOP)/route/5_3_repair.spef,$(TOP)/route/5_4_repair2_placed.odb,$(TOP)/route/5_4_repair2.odb))
 
-$(eval $(call top_digest,finish,$(TOP)/route/5_4_repair2.odb flow/adm_top/finish.tcl $(TOP_BACKEND)))
+$(eval $(call top_digest,repair2_parasitics,$(TOP)/route/5_4_repair2.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
+$(TOP)/route/5_4_repair2.spef: $(TOP)/digest/repair2_parasitics
+	$(call run_backend_stage,extract,$(TOP)/route/5_4_repair2.odb,$@,_extract)
+
+$(eval $(call top_repair_round,repair3,$(TOP)/route/5_4_repair2.odb,$(TOP)/route/5_4_repair2.spef,$(TOP)/route/5_5_repair3_placed.odb,$(TOP)/route/5_5_repair3.odb))
+
+$(eval $(call top_digest,finish,$(TOP)/route/5_5_repair3.odb flow/adm_top/finish.tcl $(TOP_BACKEND)))
 $(TOP)/final/6_final.odb: $(TOP)/digest/finish
-	$(call run_backend_stage,finish,$(TOP)/route/5_4_repair2.odb,$@)
+	$(call run_backend_stage,finish,$(TOP)/route/5_5_repair3.odb,$@)
 
 # GDS
 # The slice's layout is merged once the slice flow has streamed it; until then the merge stops on the
@@ -218,7 +225,7 @@ top-pdn: $(TOP)/pdn/3_pdn.odb
 top-cts: $(TOP)/cts/4_cts.odb
 top-global-route: $(TOP)/route/5_1_grt.odb
 top-detail-route: $(TOP)/route/5_2_route.odb
-top-repair: $(TOP)/route/5_4_repair2.odb
+top-repair: $(TOP)/route/5_5_repair3.odb
 top-finish: $(TOP)/final/6_final.odb
 top-gds: $(TOP)/final/6_final.gds
 
@@ -248,7 +255,7 @@ top-rc-correlation: $(TOP)/route/5_1_grt.odb $(TOP)/final/6_final.odb
 # TOP CHECKS
 # Channels, layers, SLVT share and the 80 SRAMs, on the latest stage unless TOP_CHECK_DB names one.
 TOP_CHECK_DB ?= $(lastword $(wildcard $(TOP)/place/3_place.odb $(TOP)/pdn/3_pdn.odb $(TOP)/cts/4_cts.odb \
-	$(TOP)/route/5_1_grt.odb $(TOP)/route/5_2_route.odb $(TOP)/route/5_3_repair.odb $(TOP)/route/5_4_repair2.odb $(TOP)/final/6_final.odb))
+	$(TOP)/route/5_1_grt.odb $(TOP)/route/5_2_route.odb $(TOP)/route/5_3_repair.odb $(TOP)/route/5_4_repair2.odb $(TOP)/route/5_5_repair3.odb $(TOP)/final/6_final.odb))
 SLICE_CHECK_DB ?= $(lastword $(wildcard $(SLICE)/place/3_place.odb $(SLICE)/final/6_final.odb))
 
 .PHONY: top-check top-test-checks
