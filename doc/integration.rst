@@ -8,16 +8,16 @@ decision per pipeline per cycle, and software configures the block through the m
 on the west edge. Ports, fields, commands and orders are specified in doc/interface.rst, and the
 floorplan and the derivation of every budget in doc/plan.rst.
 
-The slice is signed off and the top is not: the top's slew is still over the limit on 54 pins,
-and no whole sign-off run of the routed top has been made. Every figure below names the run that
-measured it, and runs/runs.rst gives the commit of each run. The figures are those of the last
-routed builds:
+The slice is signed off and the top is not: in the top's first whole sign-off run every check
+passes but electrical, where slew is still over the limit on 6 pins. Every figure below names the
+run that measured it, and runs/runs.rst gives the commit of each run. The figures are those of the
+last routed builds:
 
 - ``slice-eco-4657c1b``: the slice, signed off by its whole sign-off run and again by the release
   run ``release-slice-28eb8c2``,
-- ``top-repair-68a78b5``: the top on that slice, routed, repaired on its extraction and routed
-  again,
-- ``top-repair-68a78b5``, flat: ``make top-flat-timing``'s script over both final netlists.
+- ``top-repair2-ed2e843``: the top on that slice, routed, repaired on its extraction and routed
+  again in two rounds, and checked by its first whole sign-off run,
+- ``top-repair2-ed2e843``, flat: ``make top-flat-timing``'s script over both final netlists.
 
 Placement and edges
 -------------------
@@ -210,7 +210,7 @@ insertion only through a flat timing run of both netlists with their parasitics,
      - 231.2 to 237.5
      -
      - 245 ps
-     - ``top-repair-68a78b5``, extracted
+     - ``top-repair2-ed2e843``, extracted
    * - inside one slice, from its clock pin
      - 267.0, skew 79.0
      - skew 58.2
@@ -220,12 +220,12 @@ insertion only through a flat timing run of both netlists with their parasitics,
      - 452.2 to 507.6, 492.6 on average
      -
      - 595 ps
-     - ``top-repair-68a78b5``, extracted
+     - ``top-repair2-ed2e843``, extracted
    * - every ``clk`` sink of the chip (54,682)
      - 507.6 at the latest, skew 90.4
      - 353.9 at the latest, skew 72.6
      - 595 ps, skew 100 ps
-     - ``top-repair-68a78b5``, flat
+     - ``top-repair2-ed2e843``, flat
 
 The chip's sinks are the 1,082 top registers and the clock pins of the slices' registers and SRAMs.
 The clock enters on a repeated trunk of SLVT buffers from the pin to the spine centre,
@@ -351,7 +351,7 @@ check draws each slice's current, from the slice's own run, at the slice's suppl
    * - block power, each slice at its own figure
      - 552.5 mW
      -
-     - ``top-repair-68a78b5``
+     - ``top-repair2-ed2e843``
    * - slice static IR drop
      - 0.86% on VDD, 0.79% on VSS
      - 1%
@@ -359,7 +359,7 @@ check draws each slice's current, from the slice's own run, at the slice's suppl
    * - top static IR drop
      - 1.64% on VDD, 1.81% on VSS
      - 2%
-     - ``top-repair-68a78b5``
+     - ``top-repair2-ed2e843``
 
 Added up, the two levels take 2.50% (VDD) and 2.60% (VSS) of the 3% a rail.
 
@@ -370,7 +370,8 @@ Hand-off views
 build/handoff/adm_top, each with a SHA256SUMS file. The bank map is doc/bank_map.rst, written by
 scripts/bank_map.tcl. The SRAM macros' own LEF and Liberty come from the kit and are not part of
 the hand-off. Both folders were written by ``handoff-7f03ecb``, from the final databases of
-``slice-eco-4657c1b`` and ``top-repair-68a78b5``.
+``slice-eco-4657c1b`` and ``top-repair-68a78b5``; the top's folder was written again from the final
+database of ``top-repair2-ed2e843`` (``make handoff-top``, recorded with that run).
 
 .. list-table::
    :header-rows: 1
@@ -434,12 +435,12 @@ over with them.
      - figure
      - run
    * - top slew
-     - 54 pins over the 320 ps limit at SS (26 at TT, 22 at FF), worst 459.3 ps on pool-unit gate
-       inputs
-     - ``top-repair-68a78b5``
+     - 6 pins over the 320 ps limit at SS (2 at TT, 2 at FF), worst 367.9 ps, the loads of three
+       pool-unit nets
+     - ``top-repair2-ed2e843``
    * - top sign-off
-     - no whole run of the routed top: drc, bench, coverage and mutants not run on it
-     - ``top-repair-68a78b5``
+     - the first whole run passes every check but electrical (the slew above); no release run yet
+     - ``top-repair2-ed2e843``
    * - top die
      - 931.8 x 313.2 um against the planned 700 x 250 um
      - ``top-backend-d09cc34``

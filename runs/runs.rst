@@ -697,6 +697,30 @@ table.
      - not run
      - not run
      - not run
+   * - `top-repair-route-drt <top-repair-route-drt.rst>`_
+     - the databases of 41f9d1c and 68a78b5
+     - ``adm_top``
+     - the router's first pass alone on four databases: the reroute after the routed repair comes
+       from its new nets (7,549 of 9,668 markers), not from the kept wires or the fill
+     - not run
+     - not run
+     - not run
+     - 0
+     - 9,668 after the first pass
+     - die 931.8 x 313.2 um
+     - 28,273
+   * - `top-repair2-ed2e843 <top-repair2-ed2e843.rst>`_
+     - ed2e843 (second repair round), on the first round of 68a78b5; checks at ded977b
+     - ``adm_top``
+     - second routed repair round (47 slew buffers), routed to no violation in 1 h 52 min; the
+       first whole sign-off run of the top: SIGNOFF OPEN, 28 checks pass, electrical (slew, 6 pins at SS) open
+     - +20.2 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - die 931.8 x 313.2 um
+     - 28,321
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
@@ -704,7 +728,7 @@ with scan, less the ten macros. The area column gives the die and the utilizatio
 .. figure:: adm_top_routed.png
    :width: 600
 
-   The routed top of ``top-repair-68a78b5``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
+   The routed top of ``top-repair2-ed2e843``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
    the eight slices in two mirrored rows, their SRAM columns at the west and east edges, and the
    crossbar in the spine between the rows.
 
