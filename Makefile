@@ -68,7 +68,7 @@ STAGE_ENV = DESIGN=adm_slice KIT=$(KIT) MACROS="$(SLICE_MACROS)" DONT_USE_CELLS=
 run_stage = mkdir -p $(dir $(3)) && $(STAGE_ENV) INPUT=$(2) OUTPUT=$(3) \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/adm_slice/$(1).tcl 2>&1 | tee $(basename $(3)).log
 
-COMMON := flow/adm_slice/common.tcl $(KIT)/macros.mk constraints/adm_slice.func.sdc
+COMMON := flow/adm_slice/common.tcl flow/common/setup.tcl $(KIT)/macros.mk constraints/adm_slice.func.sdc
 
 $(eval $(call digest,floorplan,$(SYNTH_DIR)/1_synth.v flow/adm_slice/floorplan.tcl $(COMMON),$(SLICE_MACROS) $(CELL_AREA_ESTIMATE)))
 $(SLICE)/floorplan/2_1_floorplan.odb: $(SLICE)/digest/floorplan

@@ -1,7 +1,7 @@
 # Read after the main Makefile, which gives SLICE, STAGE_ENV, OPENROAD, digest and FORCE.
 BACKEND_CORES ?= $(NUM_CORES)
 PLACED := $(SLICE)/place/3_place.odb
-BACKEND_COMMON := flow/adm_slice/common.tcl flow/adm_slice/backend.tcl $(KIT)/macros.mk constraints/adm_slice.func.sdc
+BACKEND_COMMON := flow/adm_slice/common.tcl flow/common/setup.tcl flow/adm_slice/backend.tcl $(KIT)/macros.mk constraints/adm_slice.func.sdc
 
 run_slice_stage = mkdir -p $(dir $(3)) && $(STAGE_ENV) INPUT=$(2) OUTPUT=$(3) \
 	$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/$(1).tcl 2>&1 | tee $(basename $(3)).log
@@ -40,7 +40,7 @@ $(SLICE)/route/5_2_route.odb: $(SLICE)/digest/detail_route
 # and only the changed nets are routed again. The extraction runs in a session of its own,
 # because it drops the router's patches from the database in memory.
 SLEW_MARGIN ?= 15
-$(eval $(call digest,route_parasitics,$(SLICE)/route/5_2_route.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl))
+$(eval $(call digest,route_parasitics,$(SLICE)/route/5_2_route.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
 $(SLICE)/route/5_2_route_rc.spef: $(SLICE)/digest/route_parasitics
 	$(call run_slice_stage,extract,$(SLICE)/route/5_2_route.odb,$@)
 
@@ -88,7 +88,7 @@ $(SLICE)/route/5_3_eco.odb: $(SLICE)/digest/eco
 # the first one's routed extraction.
 # eco_round: (1) round's name, (2) input database, (3) output database.
 define eco_round
-$$(eval $$(call digest,$(1)_input_parasitics,$(2) flow/adm_slice/extract.tcl flow/adm_slice/common.tcl))
+$$(eval $$(call digest,$(1)_input_parasitics,$(2) flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
 $(basename $(3))_input.spef: $$(SLICE)/digest/$(1)_input_parasitics
 	$$(call run_slice_stage,extract,$(2),$$@)
 
@@ -97,7 +97,7 @@ $(basename $(3))_skew.odb: $$(SLICE)/digest/$(1)_skew
 	mkdir -p $$(@D) && $$(STAGE_ENV) SPEF=$(basename $(3))_input.spef INPUT=$(2) OUTPUT=$$@ \
 		$$(OPENROAD) -exit -no_init -threads $$(BACKEND_CORES) flow/adm_slice/skew.tcl 2>&1 | tee $$(basename $$@).log
 
-$$(eval $$(call digest,$(1)_skew_parasitics,$(basename $(3))_skew.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl))
+$$(eval $$(call digest,$(1)_skew_parasitics,$(basename $(3))_skew.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
 $(basename $(3))_skew.spef: $$(SLICE)/digest/$(1)_skew_parasitics
 	$$(call run_slice_stage,extract,$(basename $(3))_skew.odb,$$@)
 

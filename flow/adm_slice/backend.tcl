@@ -47,13 +47,6 @@ proc load_backend_stage {{tree_built 1}} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The functional SDC holds scan_en at 0, which leaves the shift paths (QN to the next SI) without
-# a hold check. Repair sessions leave it free so that those paths get hold buffers too, and the
-# sign-off modes hold it by case analysis.
-proc free_scan_enable {} {
-    unset_case_analysis [get_ports scan_en]
-}
-
 # VT SHARE
 # Cells that carry logic or clock: no macro, tap, filler or decap.
 proc vt_counts {} {

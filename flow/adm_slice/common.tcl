@@ -1,5 +1,4 @@
-set platform [file join $::env(FLOW_HOME) platforms asap7]
-set vt_tags {L R SL}
+source [file join [file dirname [info script]] .. common setup.tcl]
 
 # KIT VIEWS
 proc kit_views {kind} {
@@ -17,11 +16,7 @@ proc kit_views {kind} {
 }
 
 proc read_lefs {} {
-    global platform vt_tags
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach tag $vt_tags {
-        read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-    }
+    read_cell_lefs
     foreach lef [kit_views LEF] {
         read_lef $lef
     }
@@ -29,16 +24,7 @@ proc read_lefs {} {
 
 # Slow corner only (SS, 0.63 V, 100 C); the macros have a typical view alone.
 proc read_libraries {} {
-    global platform vt_tags
-    set dir $platform/lib/NLDM
-    source $platform/liberty_suppressions.tcl
-    foreach tag $vt_tags {
-        set vt ${tag}VT
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-        }
-        read_liberty [glob $dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-    }
+    read_cell_libraries
     foreach lib [kit_views LIB] {
         read_liberty $lib
     }
@@ -64,26 +50,11 @@ proc set_parasitic_model {} {
     set_routing_layers -signal M2-M6 -clock M4-M6
 }
 
-proc load_stage {} {
-    read_libraries
-    read_db $::env(INPUT)
-    read_sdc $::env(SDC)
-    set_parasitic_model
-    set_dont_use $::env(DONT_USE_CELLS)
-}
-
 # Cells added by a stage (port buffers, scan flops, repair buffers) join the supply nets here, by
 # the rules that the power-grid stage stored in the database.
 proc save_stage {} {
     global_connect
     write_db $::env(OUTPUT)
-}
-
-proc report_stage_timing {title} {
-    puts "TIMING $title"
-    report_tns -digits 1
-    report_wns -digits 1
-    report_worst_slack -max -digits 1
 }
 
 proc utilization_pct {} {

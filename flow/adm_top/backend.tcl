@@ -45,13 +45,6 @@ proc load_backend_stage {{tree_built 1}} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The functional SDC holds scan_en at 0, which leaves the shift paths between the top's scan flops
-# (QN to the next SI) without a hold check. Repair sessions leave it free so that those paths get
-# hold buffers too, and the sign-off modes hold it by case analysis.
-proc free_scan_enable {} {
-    unset_case_analysis [get_ports scan_en]
-}
-
 proc save_backend_stage {} {
     global_connect
     write_db $::env(OUTPUT)

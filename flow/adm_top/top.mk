@@ -67,7 +67,7 @@ TOP_STAGE_ENV = DESIGN=adm_top SLICE_LEF=$(SLICE_LEF) DONT_USE_CELLS="$(DONT_USE
 run_top_stage = mkdir -p $(dir $(3)) && $(TOP_STAGE_ENV) INPUT=$(2) OUTPUT=$(3) \
 	$(OPENROAD) -exit -no_init -threads $(TOP_CORES) flow/adm_top/$(1).tcl 2>&1 | tee $(basename $(3)).log
 
-TOP_COMMON := flow/adm_top/common.tcl $(SLICE_LEF) constraints/adm_top.func.sdc
+TOP_COMMON := flow/adm_top/common.tcl flow/common/setup.tcl $(SLICE_LEF) constraints/adm_top.func.sdc
 
 $(eval $(call top_digest,floorplan,$(TOP_SYNTH)/1_synth.v flow/adm_top/floorplan.tcl $(TOP_COMMON)))
 $(TOP)/floorplan/2_1_floorplan.odb: $(TOP)/digest/floorplan
@@ -128,7 +128,7 @@ TOP_PLACED := $(TOP)/place/3_place.odb
 $(TOP)/digest/pdn: FORCE
 	@test -s $(TOP_PLACED) || { echo "$(TOP_PLACED) is missing: run make top-place first"; exit 1; }
 	@mkdir -p $(@D)
-	@new=$$(mktemp $@.XXXXXX) && sha256sum $(TOP_PLACED) flow/adm_top/pdn.tcl flow/adm_top/common.tcl > $$new && \
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(TOP_PLACED) flow/adm_top/pdn.tcl flow/adm_top/common.tcl flow/common/setup.tcl > $$new && \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of top pdn changed"; fi
 
 $(TOP)/pdn/3_pdn.odb: $(TOP)/digest/pdn
@@ -155,7 +155,7 @@ $(TOP)/route/5_2_route.odb: $(TOP)/digest/detail_route
 # second round repairs those on the extraction of the first round's route, and a third what the
 # second's route leaves; a round with nothing to repair starts no router. An extraction writes
 # its log as ROUTE_extract.log, beside the route's own ROUTE.log.
-$(eval $(call top_digest,route_parasitics,$(TOP)/route/5_2_route.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
+$(eval $(call top_digest,route_parasitics,$(TOP)/route/5_2_route.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl flow/common/setup.tcl))
 $(TOP)/route/5_2_route.spef: $(TOP)/digest/route_parasitics
 	$(call run_backend_stage,extract,$(TOP)/route/5_2_route.odb,$@,_extract)
 
@@ -182,13 +182,13 @@ endef
 
 $(eval $(call top_repair_round,repair,$(TOP)/route/5_2_route.odb,$(TOP)/route/5_2_route.spef,$(TOP)/route/5_3_repair_placed.odb,$(TOP)/route/5_3_repair.odb))
 
-$(eval $(call top_digest,repair_parasitics,$(TOP)/route/5_3_repair.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
+$(eval $(call top_digest,repair_parasitics,$(TOP)/route/5_3_repair.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl flow/common/setup.tcl))
 $(TOP)/route/5_3_repair.spef: $(TOP)/digest/repair_parasitics
 	$(call run_backend_stage,extract,$(TOP)/route/5_3_repair.odb,$@,_extract)
 
 $(eval $(call top_repair_round,repair2,$(TOP)/route/5_3_repair.odb,$(TOP)/route/5_3_repair.spef,$(TOP)/route/5_4_repair2_placed.odb,$(TOP)/route/5_4_repair2.odb))
 
-$(eval $(call top_digest,repair2_parasitics,$(TOP)/route/5_4_repair2.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl))
+$(eval $(call top_digest,repair2_parasitics,$(TOP)/route/5_4_repair2.odb flow/adm_top/extract.tcl flow/adm_top/common.tcl flow/common/setup.tcl))
 $(TOP)/route/5_4_repair2.spef: $(TOP)/digest/repair2_parasitics
 	$(call run_backend_stage,extract,$(TOP)/route/5_4_repair2.odb,$@,_extract)
 
