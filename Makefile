@@ -70,11 +70,11 @@ run_stage = mkdir -p $(dir $(3)) && $(STAGE_ENV) INPUT=$(2) OUTPUT=$(3) \
 
 COMMON := flow/adm_slice/common.tcl flow/common/setup.tcl $(KIT)/macros.mk constraints/adm_slice.func.sdc
 
-$(eval $(call digest,floorplan,$(SYNTH_DIR)/1_synth.v flow/adm_slice/floorplan.tcl $(COMMON),$(SLICE_MACROS) $(CELL_AREA_ESTIMATE)))
+$(eval $(call digest,floorplan,$(SYNTH_DIR)/1_synth.v flow/adm_slice/floorplan.tcl flow/common/floorplan.tcl $(COMMON),$(SLICE_MACROS) $(CELL_AREA_ESTIMATE)))
 $(SLICE)/floorplan/2_1_floorplan.odb: $(SLICE)/digest/floorplan
 	$(call run_stage,floorplan,$(SYNTH_DIR)/1_synth.v,$@)
 
-$(eval $(call digest,tapcell,$(SLICE)/floorplan/2_1_floorplan.odb flow/adm_slice/tapcell.tcl $(COMMON)))
+$(eval $(call digest,tapcell,$(SLICE)/floorplan/2_1_floorplan.odb flow/adm_slice/tapcell.tcl flow/common/floorplan.tcl $(COMMON)))
 $(SLICE)/floorplan/2_2_tapcell.odb: $(SLICE)/digest/tapcell
 	$(call run_stage,tapcell,$(SLICE)/floorplan/2_1_floorplan.odb,$@)
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 
 read_lefs
 read_libraries
@@ -138,66 +139,22 @@ foreach pair {{0 1} {2 3}} {
 set egress_edge [expr {$column_x + $channel + $bank_width}]
 
 # PINS
-# M5 tracks: x = 0.012 + 0.048 k. Pins go in bus order, spread evenly over their span.
-proc bits {name width {from 0}} {
-    set names {}
-    for {set i $from} {$i < $from + $width} {incr i} {
-        lappend names "$name\[$i\]"
-    }
-    return $names
-}
-
-proc spread_pins {names layer edge from to} {
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set micron [$block getDbUnitsPerMicron]
-    set count [llength $names]
-    set pitch [expr {($to - $from) / $count}]
-    if {$pitch < 0.096} {
-        error "$count pins do not fit between $from and $to um"
-    }
-    set index 0
-    set last -2
-    foreach name $names {
-        if {[$block findBTerm $name] eq "NULL"} {
-            error "no port $name"
-        }
-        set track [expr {max($last + 2, int(round(($from + ($index + 0.5) * $pitch - 0.012) / 0.048)))}]
-        set along [expr {0.012 + 0.048 * $track}]
-        set last $track
-        switch $edge {
-            north {
-                set location [list $along [expr {double([$die yMax]) / $micron - 0.1}]]
-                set size {0.024 0.2}
-            }
-            south {
-                set location [list $along 0.1]
-                set size {0.024 0.2}
-            }
-            west {
-                set location [list 0.1 $along]
-                set size {0.2 0.024}
-            }
-        }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-        incr index
-    }
-}
+set die_top [expr {double([[$block getDieArea] yMax]) / $micron}]
 
 # pipeline edge, above the ingress and decision logic
 set north [concat enq_valid [bits enq_data 32] rel_valid [bits rel_data 32] dec_valid [bits dec_data 16] dec_ready]
-spread_pins $north M5 north [expr {$ingress_edge + 1}] [expr {$ingress_edge + 26}]
+spread_pins $north M5 north [expr {$ingress_edge + 1}] [expr {$ingress_edge + 26}] $die_top
 
 # spine edge: clock and reset at the middle
 set middle [expr {$die_width / 2}]
 place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}] 0.1] -pin_size {0.024 0.2} -force_to_die_boundary
-spread_pins rst_n M5 south [expr {$middle - 1.0}] [expr {$middle - 0.5}]
+spread_pins rst_n M5 south [expr {$middle - 1.0}] [expr {$middle - 0.5}] $die_top
 
 # spine edge, west: configuration, pool, outgoing lanes
 set spine_west [concat cfg_valid cfg_write [bits cfg_table 2] [bits cfg_addr 8] [bits cfg_wdata 64] cfg_done [bits cfg_rdata 64] \
     [bits pool_free 100] [bits pool_delta 120] \
     xbar_rel_valid [bits xbar_rel_data 22] xbar_enq_valid [bits xbar_enq_data 61]]
-spread_pins $spine_west M5 south [expr {$core_x0 + 1}] [expr {$die_width - 100.0 - 1}]
+spread_pins $spine_west M5 south [expr {$core_x0 + 1}] [expr {$die_width - 100.0 - 1}] $die_top
 
 # spine edge, east 100 um: incoming lanes and responses, one source slice after another,
 # split around the clock pin where it falls among them
@@ -214,20 +171,16 @@ set east_from [expr {$die_width - 100.0}]
 set east_to [expr {$core_x1 - 1}]
 if {$middle - 1.5 > $east_from && $middle + 1.5 < $east_to} {
     set before [expr {int(round([llength $spine_east] * ($middle - 1.5 - $east_from) / ($east_to - $east_from - 3.0)))}]
-    spread_pins [lrange $spine_east 0 [expr {$before - 1}]] M5 south $east_from [expr {$middle - 1.5}]
-    spread_pins [lrange $spine_east $before end] M5 south [expr {$middle + 1.5}] $east_to
+    spread_pins [lrange $spine_east 0 [expr {$before - 1}]] M5 south $east_from [expr {$middle - 1.5}] $die_top
+    spread_pins [lrange $spine_east $before end] M5 south [expr {$middle + 1.5}] $east_to $die_top
 } else {
-    spread_pins $spine_east M5 south $east_from $east_to
+    spread_pins $spine_east M5 south $east_from $east_to $die_top
 }
 
 # west side, below the ingress macros
 set scan [concat scan_en [bits scan_in 8] [bits scan_out 8]]
-spread_pins $scan M4 west [expr {$core_y0 + 0.5}] [expr {$core_y0 + 0.5 + 17 * 0.192}]
+spread_pins $scan M4 west [expr {$core_y0 + 0.5}] [expr {$core_y0 + 0.5 + 17 * 0.192}] $die_top
 
-foreach bterm [$block getBTerms] {
-    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-        error "port [$bterm getName] has no place"
-    }
-}
+check_pins_placed $block
 
 save_stage

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. common floorplan.tcl]
 
 read_lefs
 read_libraries
@@ -73,54 +74,6 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # PINS
-# M5 tracks for the north and south edges, M4 tracks for the west edge; neighbours two tracks apart.
-proc put_pin {name layer edge along} {
-    global die_width die_height
-    set block [ord::get_db_block]
-    if {[$block findBTerm $name] eq "NULL"} {
-        error "no port $name"
-    }
-    switch $edge {
-        north {
-            set location [list $along [expr {$die_height - 0.1}]]
-            set size {0.024 0.2}
-        }
-        south {
-            set location [list $along 0.1]
-            set size {0.024 0.2}
-        }
-        west {
-            set location [list 0.1 $along]
-            set size {0.2 0.024}
-        }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-}
-
-proc spread_pins {names layer edge from to} {
-    set count [llength $names]
-    set pitch [expr {($to - $from) / $count}]
-    if {$pitch < 0.096} {
-        error "$count pins do not fit between $from and $to um"
-    }
-    set last -2
-    set index 0
-    foreach name $names {
-        set track [expr {max($last + 2, int(round(($from + ($index + 0.5) * $pitch - 0.012) / 0.048)))}]
-        put_pin $name $layer $edge [expr {0.012 + 0.048 * $track}]
-        set last $track
-        incr index
-    }
-}
-
-proc bits {name width} {
-    set names {}
-    for {set i 0} {$i < $width} {incr i} {
-        lappend names "$name\[$i\]"
-    }
-    return $names
-}
-
 # Pipeline ports stand straight above or below the slice pin that they feed, on the die edge that
 # the slice's pipeline edge faces.
 set pipeline [concat [bits enq_valid 8] [bits enq_data 256] [bits rel_valid 8] [bits rel_data 256] \
@@ -145,16 +98,16 @@ foreach name $pipeline {
     set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set along [expr {0.012 + 0.048 * round(($center - 0.012) / 0.048)}]
     if {[[$target getInst] getOrient] eq "R0"} {
-        put_pin $name M5 north $along
+        put_pin $name M5 north $along $die_height
     } else {
-        put_pin $name M5 south $along
+        put_pin $name M5 south $along $die_height
     }
 }
 
 # Clock and core reset at the middle of the north edge, in the centre channel.
 set middle [expr {$die_width / 2}]
-put_pin clk M5 north [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}]
-put_pin rst_n M5 north [expr {0.012 + 0.048 * round(($middle - 1.0 - 0.012) / 0.048)}]
+put_pin clk M5 north [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}] $die_height
+put_pin rst_n M5 north [expr {0.012 + 0.048 * round(($middle - 1.0 - 0.012) / 0.048)}] $die_height
 
 # Management channel and scan at the west end of the spine, management in the middle.
 set spine_low [expr {$south_y + $slice_height}]
@@ -162,14 +115,10 @@ set spine_high $north_y
 set spine_middle [expr {($spine_low + $spine_high) / 2}]
 set management [concat mgmt_clk mgmt_rst_n mgmt_in_valid [bits mgmt_in_data 32] mgmt_in_last mgmt_in_ready \
     mgmt_out_valid [bits mgmt_out_data 32] mgmt_out_last mgmt_out_ready]
-spread_pins $management M4 west [expr {$spine_middle - 10.0}] [expr {$spine_middle + 10.0}]
-spread_pins [concat scan_en [bits scan_in 9]] M4 west [expr {$spine_middle + 12.0}] [expr {$spine_middle + 15.0}]
-spread_pins [bits scan_out 9] M4 west [expr {$spine_middle - 15.0}] [expr {$spine_middle - 12.0}]
+spread_pins $management M4 west [expr {$spine_middle - 10.0}] [expr {$spine_middle + 10.0}] $die_height
+spread_pins [concat scan_en [bits scan_in 9]] M4 west [expr {$spine_middle + 12.0}] [expr {$spine_middle + 15.0}] $die_height
+spread_pins [bits scan_out 9] M4 west [expr {$spine_middle - 15.0}] [expr {$spine_middle - 12.0}] $die_height
 
-foreach bterm [$block getBTerms] {
-    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-        error "port [$bterm getName] has no place"
-    }
-}
+check_pins_placed $block
 
 save_stage

@@ -69,11 +69,11 @@ run_top_stage = mkdir -p $(dir $(3)) && $(TOP_STAGE_ENV) INPUT=$(2) OUTPUT=$(3) 
 
 TOP_COMMON := flow/adm_top/common.tcl flow/common/setup.tcl $(SLICE_LEF) constraints/adm_top.func.sdc
 
-$(eval $(call top_digest,floorplan,$(TOP_SYNTH)/1_synth.v flow/adm_top/floorplan.tcl $(TOP_COMMON)))
+$(eval $(call top_digest,floorplan,$(TOP_SYNTH)/1_synth.v flow/adm_top/floorplan.tcl flow/common/floorplan.tcl $(TOP_COMMON)))
 $(TOP)/floorplan/2_1_floorplan.odb: $(TOP)/digest/floorplan
 	$(call run_top_stage,floorplan,$(TOP_SYNTH)/1_synth.v,$@)
 
-$(eval $(call top_digest,tapcell,$(TOP)/floorplan/2_1_floorplan.odb flow/adm_top/tapcell.tcl $(TOP_COMMON)))
+$(eval $(call top_digest,tapcell,$(TOP)/floorplan/2_1_floorplan.odb flow/adm_top/tapcell.tcl flow/common/floorplan.tcl $(TOP_COMMON)))
 $(TOP)/floorplan/2_2_tapcell.odb: $(TOP)/digest/tapcell
 	$(call run_top_stage,tapcell,$(TOP)/floorplan/2_1_floorplan.odb,$@)
 
