@@ -82,11 +82,11 @@ $(eval $(call digest,pdn,$(SLICE)/floorplan/2_2_tapcell.odb flow/adm_slice/pdn.t
 $(SLICE)/floorplan/2_3_pdn.odb: $(SLICE)/digest/pdn
 	$(call run_stage,pdn,$(SLICE)/floorplan/2_2_tapcell.odb,$@)
 
-$(eval $(call digest,scan,$(SLICE)/floorplan/2_3_pdn.odb flow/adm_slice/scan_swap.tcl $(COMMON)))
+$(eval $(call digest,scan,$(SLICE)/floorplan/2_3_pdn.odb flow/adm_slice/scan_swap.tcl flow/common/scan.tcl $(COMMON)))
 $(SLICE)/floorplan/2_4_scan.odb: $(SLICE)/digest/scan
 	$(call run_stage,scan_swap,$(SLICE)/floorplan/2_3_pdn.odb,$@)
 
-$(eval $(call digest,global_place,$(SLICE)/floorplan/2_4_scan.odb flow/adm_slice/global_place.tcl flow/adm_slice/scan_stitch.tcl $(COMMON)))
+$(eval $(call digest,global_place,$(SLICE)/floorplan/2_4_scan.odb flow/adm_slice/global_place.tcl flow/adm_slice/scan_stitch.tcl flow/common/scan.tcl $(COMMON)))
 $(SLICE)/place/3_1_global_place.odb: $(SLICE)/digest/global_place
 	$(call run_stage,global_place,$(SLICE)/floorplan/2_4_scan.odb,$@)
 

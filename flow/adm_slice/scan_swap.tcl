@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 load_stage
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # FLOP SWAP
 # Every DFFHQN becomes the SDFH of the same drive and Vt, a drop-in for QN when SE is low. SI stays
@@ -17,19 +17,7 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-    set name [$inst getName]
-    set nets {}
-    foreach pin {CLK D QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-    dict for {pin net} $nets {
-        if {$net ne "NULL"} {
-            [$flop findITerm $pin] connect $net
-        }
-    }
-    [$flop findITerm SE] connect $scan_enable
+    swap_scan_flop $inst $drive $vt $scan_enable
     incr swapped
 }
 puts "scan: $swapped flops swapped to SDFH"

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common scan.tcl]
+
 # SCAN STITCH
 # The clk flops are split into eight horizontal bands of equal count, one for each top chain, and
 # every band goes ahead of the slices, from scan_in[i] to u_slice_0. The links between slices stay
@@ -105,80 +107,6 @@ proc snake {band} {
     return [lmap entry $order {lindex $entry 0}]
 }
 
-# The net a port's own buffer leaves on the inside, or the port's net where it has none.
-proc inner_input_net {block name} {
-    set net [[$block findBTerm $name] getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 1} {
-        set inst [[lindex $loads 0] getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    return [$iterm getNet]
-                }
-            }
-        }
-    }
-    return $net
-}
-
-proc output_net {inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_q"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# Drive a scan output from a new net: through the port's own buffer where it has one. The RTL ties
-# scan_out[8] low, and the tie goes once nothing else uses it. Synthesis shares that tie with other
-# logic and names the net after the port, so a tie that stays is renamed. Otherwise the netlist
-# would drive scan_out[8] from the tie as well as from the chain.
-proc drive_output {block name net} {
-    set bterm [$block findBTerm $name]
-    set port_net [$bterm getNet]
-    set driver ""
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    set tied ""
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set tied [$iterm getNet]
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-    } else {
-        set tied $port_net
-        $bterm disconnect
-        $bterm connect $net
-    }
-    if {$tied ne "" && $tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-        set users [$tied getITerms]
-        if {[llength $users] == 1 && [string match TIE* [[[[lindex $users 0] getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [[lindex $users 0] getInst]
-            odb::dbNet_destroy $tied
-        } elseif {[$tied getName] eq $name} {
-            $tied rename "[string map {[ _ ] _} $name]_tie"
-        }
-    }
-}
-
-# Thread a chain from a net through the flops; returns the last flop's output net.
-proc thread_chain {flops previous} {
-    foreach inst $flops {
-        [$inst findITerm SI] connect $previous
-        set previous [output_net $inst]
-    }
-    return $previous
-}
-
 proc check_end {flops chain} {
     global first_stages
     set last [[lindex $flops end] getName]
@@ -204,50 +132,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # MGMT_CLK CHAIN 8
 set flops [snake [dict get $domains mgmt_clk]]
 check_end $flops 8
-drive_output $block "scan_out\[8\]" [thread_chain $flops [inner_input_net $block "scan_in\[8\]"]]
+drive_output $block "scan_out\[8\]" [thread_chain $flops [inner_input_net $block "scan_in\[8\]"]] 1
 puts "scan: chain 8 holds [llength $flops] top flops"
 
 # PORT BUFFERS AFTER THE STITCH
 # buffer_ports left scan_en (under case analysis) and the scan ports that the RTL leaves open, ties
 # low or wires only to slices without a buffer. Each such port gets its own buffer at its pin here,
 # and legalization moves it to a free site.
-proc buffer_bare_port {block bterm master} {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} {
-        return 0
-    }
-    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-        return 0
-    }
-    set name [$bterm getName]
-    set safe [string map {[ _ ] _} $name]
-    set inst [odb::dbInst_create $block $master "port_buffer_$safe"]
-    set inner [odb::dbNet_create $block "port_buffer_${safe}_net"]
-    if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $inner
-        }
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $inner
-    } else {
-        $bterm connect $inner
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $inner
-    }
-    set box [$bterm getBBox]
-    set die [$block getDieArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 2000), [$die xMax] - 2000)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 2000), [$die yMax] - 2000)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return 1
-}
-
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set bare 0
 foreach bterm [$block getBTerms] {

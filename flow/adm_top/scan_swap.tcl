@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common scan.tcl]
+
 # FLOP SWAP
 # Every DFFHQN of the top becomes the SDFH of the same drive and Vt, which behaves as DFFHQN while
 # SE is low. SI stays open until the chains are stitched after global placement.
@@ -30,18 +32,7 @@ foreach inst [$block getInsts] {
         continue
     }
 
-    set nets {}
-    foreach pin {CLK D QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-    dict for {pin net} $nets {
-        if {$net ne "NULL"} {
-            [$flop findITerm $pin] connect $net
-        }
-    }
-    [$flop findITerm SE] connect $scan_enable
+    swap_scan_flop $inst $drive $vt $scan_enable
     incr swapped
 }
 

@@ -77,7 +77,7 @@ $(eval $(call top_digest,tapcell,$(TOP)/floorplan/2_1_floorplan.odb flow/adm_top
 $(TOP)/floorplan/2_2_tapcell.odb: $(TOP)/digest/tapcell
 	$(call run_top_stage,tapcell,$(TOP)/floorplan/2_1_floorplan.odb,$@)
 
-$(eval $(call top_digest,place,$(TOP)/floorplan/2_2_tapcell.odb flow/adm_top/place.tcl flow/adm_top/scan_swap.tcl flow/adm_top/scan_stitch.tcl $(TOP_COMMON)))
+$(eval $(call top_digest,place,$(TOP)/floorplan/2_2_tapcell.odb flow/adm_top/place.tcl flow/adm_top/scan_swap.tcl flow/adm_top/scan_stitch.tcl flow/common/scan.tcl $(TOP_COMMON)))
 $(TOP)/place/3_place.odb: $(TOP)/digest/place
 	$(call run_top_stage,place,$(TOP)/floorplan/2_2_tapcell.odb,$@)
 
