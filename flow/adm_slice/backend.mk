@@ -44,7 +44,7 @@ $(eval $(call digest,route_parasitics,$(SLICE)/route/5_2_route.odb flow/adm_slic
 $(SLICE)/route/5_2_route_rc.spef: $(SLICE)/digest/route_parasitics
 	$(call run_slice_stage,extract,$(SLICE)/route/5_2_route.odb,$@)
 
-$(eval $(call digest,repair,$(SLICE)/route/5_2_route.odb $(SLICE)/route/5_2_route_rc.spef flow/adm_slice/repair.tcl $(BACKEND_COMMON),$(SLEW_MARGIN)))
+$(eval $(call digest,repair,$(SLICE)/route/5_2_route.odb $(SLICE)/route/5_2_route_rc.spef flow/adm_slice/repair.tcl flow/common/repair.tcl $(BACKEND_COMMON),$(SLEW_MARGIN)))
 $(SLICE)/route/5_3_repair_placed.odb: $(SLICE)/digest/repair
 	$(STAGE_ENV) SLEW_MARGIN=$(SLEW_MARGIN) SPEF=$(SLICE)/route/5_2_route_rc.spef INPUT=$(SLICE)/route/5_2_route.odb OUTPUT=$@ \
 		$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/repair.tcl 2>&1 | tee $(basename $@).log
@@ -101,7 +101,7 @@ $$(eval $$(call digest,$(1)_skew_parasitics,$(basename $(3))_skew.odb flow/adm_s
 $(basename $(3))_skew.spef: $$(SLICE)/digest/$(1)_skew_parasitics
 	$$(call run_slice_stage,extract,$(basename $(3))_skew.odb,$$@)
 
-$$(eval $$(call digest,$(1)_repair,$(basename $(3))_skew.odb $(basename $(3))_skew.spef flow/adm_slice/repair.tcl $$(BACKEND_COMMON),$$(SLEW_MARGIN)))
+$$(eval $$(call digest,$(1)_repair,$(basename $(3))_skew.odb $(basename $(3))_skew.spef flow/adm_slice/repair.tcl flow/common/repair.tcl $$(BACKEND_COMMON),$$(SLEW_MARGIN)))
 $(basename $(3))_placed.odb: $$(SLICE)/digest/$(1)_repair
 	$$(STAGE_ENV) SLEW_MARGIN=$$(SLEW_MARGIN) SPEF=$(basename $(3))_skew.spef INPUT=$(basename $(3))_skew.odb OUTPUT=$$@ \
 		$$(OPENROAD) -exit -no_init -threads $$(BACKEND_CORES) flow/adm_slice/repair.tcl 2>&1 | tee $$(basename $$@).log

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. common repair.tcl]
 load_backend_stage
 set block [ord::get_db_block]
 set reports [file rootname $::env(OUTPUT)]
@@ -8,45 +9,15 @@ foreach corner [backend_corners] {
     read_spef -corner $corner $::env(SPEF)
 }
 report_backend_timing "routed"
-proc report_electrical {title} {
-    puts [format "ELECTRICAL %s: %d slew, %d capacitance violations" $title \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
 report_electrical "routed"
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports.electrical_routed.txt
 
 # STATE BEFORE THE EDITS
-# A Vt twin shares footprint and pins with its cell, so a swap alone keeps its wires.
-proc footprint {master} {
-    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [footprint_state $inst]
 }
-
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set cells_before [cell_states]
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+set pins_before [net_pin_lists $block]
 puts "repair: [dict size $cells_before] cells, [format %.1f [utilization_pct]]% of the core"
 
 # The resizer's edits call back into the global router, which needs its own routes in the
@@ -54,15 +25,7 @@ puts "repair: [dict size $cells_before] cells, [format %.1f [utilization_pct]]% 
 # wires are detached while it works and the kept ones attached again after.
 remove_fillers
 global_route -allow_congestion
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        $wire detach
-        dict set held [$net getName] $wire
-    }
-}
+set held [detach_wires $block]
 global_route -start_incremental
 
 # SLEW AND CAPACITANCE
@@ -86,16 +49,7 @@ puts "repair: hold [expr {[clock seconds] - $start}] s"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that the repair left alone is locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    set state [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
-    if {$state eq [dict get $cells_before $name]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+set locked [lock_unchanged_cells $block $cells_before]
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -105,43 +59,10 @@ check_placement -verbose
 # WIRES TO ROUTE AGAIN
 # Every net with a new, moved or resized cell on it, or with other pins than before, is routed
 # again. The others get their wires back.
-set changed_cells 0
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $cells_before $name] && $state eq [dict get $cells_before $name]} continue
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set rerouted $name 1
-    }
-}
-set attached 0
-set dropped 0
-dict for {name wire} $held {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $rerouted $name]} {
-        odb::dbWire_destroy $wire
-        incr dropped
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-    incr attached
-}
-puts "repair: $changed_cells cells new, moved or resized; [dict size $rerouted] nets to route, $attached wires kept, $dropped dropped"
+set changed [changed_cells $block $cells_before]
+set rerouted [nets_to_reroute $block $changed $pins_before]
+lassign [restore_wires $block $held $rerouted] attached dropped
+puts "repair: [llength $changed] cells new, moved or resized; [dict size $rerouted] nets to route, $attached wires kept, $dropped dropped"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports.congestion.rpt
 puts "repair: [llength [$block getInsts]] cells, [format %.1f [utilization_pct]]% of the core"

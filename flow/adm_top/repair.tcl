@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] long_nets.tcl]
+source [file join [file dirname [info script]] .. common repair.tcl]
 load_backend_stage
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -11,11 +12,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
 }
 
-proc report_electrical {title} {
-    puts [format "ELECTRICAL %s: %d slew, %d capacitance violations" $title \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
 report_clock_arrival "routed"
 report_backend_timing "routed"
 report_electrical "routed"
@@ -23,23 +19,6 @@ report_endpoint_groups max $reports.setup_ends_routed.txt
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports.electrical_routed.txt
 
 # STATE BEFORE THE EDITS
-# A VT twin shares footprint and pins with its cell, so a swap alone keeps the wires.
-proc footprint_state {inst} {
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-    return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
 proc is_fill {inst} {
     return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
 }
@@ -53,12 +32,7 @@ foreach inst [$block getInsts] {
         dict set cells_before [$inst getName] [footprint_state $inst]
     }
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+set pins_before [net_pin_lists $block]
 puts "repair: [dict size $cells_before] cells, [llength $fill] fill cells"
 
 # The decap and fillers went in ahead of detailed routing and leave no room for new cells. They
@@ -131,15 +105,7 @@ set_global_routing_layer_adjustment M5-M7 0.1
 set long_nets [mark_long_nets]
 global_route -allow_congestion
 unmark_long_nets $long_nets
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        $wire detach
-        dict set held [$net getName] $wire
-    }
-}
+set held [detach_wires $block]
 global_route -start_incremental
 
 # The global route drops the extracted parasitics from the session (the worst setup slack read
@@ -185,27 +151,14 @@ puts "repair: hold [expr {[clock seconds] - $start}] s"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that the repair left alone is locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    if {[footprint_state $inst] eq [dict get $cells_before $name]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+set locked [lock_unchanged_cells $block $cells_before]
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
 # CHANGED CELLS
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [footprint_state $inst] eq [dict get $cells_before $name]} continue
-    lappend changed $inst
-}
+set changed [changed_cells $block $cells_before]
 
 # FILL AGAIN
 # Each earlier fill cell comes back in its own place unless a changed cell overlaps it. Where one
@@ -295,37 +248,8 @@ check_placement -verbose
 # WIRES TO ROUTE AGAIN
 # Every net with a new, moved or resized cell on it, or with other pins than before, is routed
 # again. The others get their wires back.
-set rerouted [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set rerouted $name 1
-    }
-}
-set attached 0
-set dropped 0
-dict for {name wire} $held {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $rerouted $name]} {
-        odb::dbWire_destroy $wire
-        incr dropped
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-    incr attached
-}
+set rerouted [nets_to_reroute $block $changed $pins_before]
+lassign [restore_wires $block $held $rerouted] attached dropped
 puts "repair: [llength $changed] cells new, moved or resized; [dict size $rerouted] nets to route, $attached wires kept, $dropped dropped"
 
 # Guides for the nets to route, with the long nets held on M5 to M7 as in the global-route stage.

@@ -163,7 +163,7 @@ $(TOP)/route/5_2_route.spef: $(TOP)/digest/route_parasitics
 # $(5) routed output. The route can stop with DRT-1231 on a pin that the repair never touched. Each
 # such pin's net then loses its wire as well, and the route starts again, three times at most.
 define top_repair_round
-$$(eval $$(call top_digest,$(1),$(2) $(3) flow/adm_top/repair.tcl flow/adm_top/long_nets.tcl $$(TOP_BACKEND)))
+$$(eval $$(call top_digest,$(1),$(2) $(3) flow/adm_top/repair.tcl flow/adm_top/long_nets.tcl flow/common/repair.tcl $$(TOP_BACKEND)))
 $(4): $$(TOP)/digest/$(1)
 	mkdir -p $$(@D) && $$(TOP_BACKEND_ENV) INPUT=$(2) SPEF=$(3) OUTPUT=$$@ \
 		$$(OPENROAD) -exit -no_init -threads $$(TOP_THREADS) flow/adm_top/repair.tcl 2>&1 | tee $$(basename $$@).log
