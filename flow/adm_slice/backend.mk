@@ -31,7 +31,7 @@ $(eval $(call digest,global_route,$(SLICE)/cts/4_cts.odb flow/adm_slice/global_r
 $(SLICE)/route/5_1_grt.odb: $(SLICE)/digest/global_route
 	$(call run_slice_stage,global_route,$(SLICE)/cts/4_cts.odb,$@)
 
-$(eval $(call digest,detail_route,$(SLICE)/route/5_1_grt.odb flow/adm_slice/detail_route.tcl $(BACKEND_COMMON)))
+$(eval $(call digest,detail_route,$(SLICE)/route/5_1_grt.odb flow/adm_slice/detail_route.tcl flow/common/route.tcl $(BACKEND_COMMON)))
 $(SLICE)/route/5_2_route.odb: $(SLICE)/digest/detail_route
 	$(call run_slice_stage,detail_route,$(SLICE)/route/5_1_grt.odb,$@)
 
@@ -63,7 +63,7 @@ define route_repaired
 	done; exit 1
 endef
 
-$(eval $(call digest,repair_route,$(SLICE)/route/5_3_repair_placed.odb flow/adm_slice/repair_route.tcl $(BACKEND_COMMON)))
+$(eval $(call digest,repair_route,$(SLICE)/route/5_3_repair_placed.odb flow/adm_slice/repair_route.tcl flow/common/route.tcl $(BACKEND_COMMON)))
 $(SLICE)/route/5_3_repair.odb: $(SLICE)/digest/repair_route
 	$(call route_repaired,$(SLICE)/route/5_3_repair_placed.odb,$@)
 
@@ -106,7 +106,7 @@ $(basename $(3))_placed.odb: $$(SLICE)/digest/$(1)_repair
 	$$(STAGE_ENV) SLEW_MARGIN=$$(SLEW_MARGIN) SPEF=$(basename $(3))_skew.spef INPUT=$(basename $(3))_skew.odb OUTPUT=$$@ \
 		$$(OPENROAD) -exit -no_init -threads $$(BACKEND_CORES) flow/adm_slice/repair.tcl 2>&1 | tee $$(basename $$@).log
 
-$$(eval $$(call digest,$(1)_route,$(basename $(3))_placed.odb flow/adm_slice/repair_route.tcl $$(BACKEND_COMMON)))
+$$(eval $$(call digest,$(1)_route,$(basename $(3))_placed.odb flow/adm_slice/repair_route.tcl flow/common/route.tcl $$(BACKEND_COMMON)))
 $(3): $$(SLICE)/digest/$(1)_route
 	$$(call route_repaired,$(basename $(3))_placed.odb,$$@)
 endef

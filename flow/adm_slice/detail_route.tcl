@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. common route.tcl]
 load_backend_stage
 set reports [file rootname $::env(OUTPUT)]
 
@@ -18,12 +19,7 @@ if {[repair_antennas]} {
 check_antennas -report_file $reports.antennas.txt
 
 # REPORTS
-set markers 0
-if {[file exists $reports.drc.rpt]} {
-    set channel [open $reports.drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+set markers [drc_markers $reports.drc.rpt]
 puts "route: $markers violations left by the router"
 report_vt_share "detailed route"
 save_stage

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. common route.tcl]
 load_backend_stage
 set block [ord::get_db_block]
 set reports [file rootname $::env(OUTPUT)]
@@ -7,30 +8,8 @@ set reports [file rootname $::env(OUTPUT)]
 # The repair stage left the changed nets without a wire. An earlier attempt of this route may
 # have stopped with DRT-1231 on pins that the repair never touched (stops file, one pin a line),
 # and their nets lose their wires too, so that the router builds their access again.
-set stops {}
-if {[file exists $::env(STOPS)]} {
-    set channel [open $::env(STOPS)]
-    set stops [lsearch -all -inline -not -exact [split [read $channel] \n] {}]
-    close $channel
-}
-set destroyed 0
-foreach pin $stops {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "repair route: no pin $pin"
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
+set destroyed [open_stop_nets $block $::env(STOPS)]
+set unrouted [unrouted_nets $block]
 puts "repair route: $destroyed wires destroyed at stop pins, $unrouted nets to route"
 
 # DETAILED ROUTE
@@ -48,27 +27,11 @@ if {[repair_antennas]} {
 check_antennas -report_file $reports.antennas.txt
 
 # REPORTS
-set markers 0
-if {[file exists $reports.drc.rpt]} {
-    set channel [open $reports.drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+set markers [drc_markers $reports.drc.rpt]
 puts "repair route: $markers violations left by the router"
 if {$markers} {
     error "repair route: $markers violations left"
 }
-
-# Every connected net must have a wire.
-set open 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        puts "repair route: [$net getName] has no wire"
-        incr open
-    }
-}
-if {$open} {
-    error "repair route: $open nets have no wire"
-}
+check_wires $block
 report_vt_share "repair route"
 save_stage

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. common route.tcl]
 load_backend_stage
 set block [ord::get_db_block]
 set reports [file rootname $::env(OUTPUT)]
@@ -8,30 +9,9 @@ set reports [file rootname $::env(OUTPUT)]
 # attempt of this route may have stopped with DRT-1231 on pins that the repair never touched
 # (stops file, one pin a line), and their nets lose their wires too, so that the router builds
 # their access again.
-set stops {}
-if {[info exists ::env(STOPS)] && [file exists $::env(STOPS)]} {
-    set channel [open $::env(STOPS)]
-    set stops [lsearch -all -inline -not -exact [split [read $channel] \n] {}]
-    close $channel
-}
-set destroyed 0
-foreach pin $stops {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "repair route: no pin $pin"
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
+set stops_file [expr {[info exists ::env(STOPS)] ? $::env(STOPS) : ""}]
+set destroyed [open_stop_nets $block $stops_file]
+set unrouted [unrouted_nets $block]
 puts "repair route: $destroyed wires destroyed at stop pins, $unrouted nets to route"
 
 # DETAILED ROUTE
@@ -48,27 +28,11 @@ if {$unrouted} {
 check_antennas -report_file $reports.antenna.rpt
 
 # REPORTS
-set markers 0
-if {[file exists $reports.drc.rpt]} {
-    set channel [open $reports.drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+set markers [drc_markers $reports.drc.rpt]
 puts "repair route: $markers violations left by the router"
 if {$markers} {
     error "repair route: $markers violations left"
 }
-
-# Every connected net must have a wire.
-set open 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        puts "repair route: [$net getName] has no wire"
-        incr open
-    }
-}
-if {$open} {
-    error "repair route: $open nets have no wire"
-}
+check_wires $block
 report_cell_summary
 save_backend_stage

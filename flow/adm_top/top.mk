@@ -168,7 +168,7 @@ $(4): $$(TOP)/digest/$(1)
 	mkdir -p $$(@D) && $$(TOP_BACKEND_ENV) INPUT=$(2) SPEF=$(3) OUTPUT=$$@ \
 		$$(OPENROAD) -exit -no_init -threads $$(TOP_THREADS) flow/adm_top/repair.tcl 2>&1 | tee $$(basename $$@).log
 
-$$(eval $$(call top_digest,$(1)_route,$(4) flow/adm_top/repair_route.tcl $$(TOP_BACKEND)))
+$$(eval $$(call top_digest,$(1)_route,$(4) flow/adm_top/repair_route.tcl flow/common/route.tcl $$(TOP_BACKEND)))
 $(5): $$(TOP)/digest/$(1)_route
 	rm -f $$(basename $$@).stops
 	export STOPS=$$(basename $$@).stops; for attempt in 1 2 3; do \
