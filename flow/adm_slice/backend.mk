@@ -121,7 +121,7 @@ eco: $(SLICE)/route/5_3_eco.odb
 eco-rounds: $(SLICE)/route/5_5_round2.odb
 
 # FINAL DATABASE, NETLIST AND SPEF
-$(eval $(call digest,finish,$(SLICE)/route/5_5_round2.odb flow/adm_slice/finish.tcl $(BACKEND_COMMON)))
+$(eval $(call digest,finish,$(SLICE)/route/5_5_round2.odb flow/adm_slice/finish.tcl flow/common/finish.tcl $(BACKEND_COMMON)))
 $(SLICE)/final/6_final.odb: $(SLICE)/digest/finish
 	$(call run_slice_stage,finish,$(SLICE)/route/5_5_round2.odb,$@)
 

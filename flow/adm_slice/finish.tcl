@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. common finish.tcl]
 load_backend_stage
 set block [ord::get_db_block]
 set final [file rootname $::env(OUTPUT)]
@@ -15,26 +16,10 @@ check_placement -verbose
 global_connect
 
 # DATABASE, DEF AND NETLIST
-write_db $::env(OUTPUT)
-write_def $final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $final.v
+write_final_views $final
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final.spef
-foreach corner [backend_corners] {
-    read_spef -corner $corner $final.spef
-}
+extract_final_parasitics $final [backend_corners]
 
 # REPORTS
 report_backend_timing "final"

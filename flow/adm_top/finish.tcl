@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. common finish.tcl]
 load_backend_stage
 set final [file rootname $::env(OUTPUT)]
 
@@ -9,29 +10,12 @@ check_placement -verbose
 global_connect
 
 # DATABASE, DEF AND NETLIST
-# Written ahead of extraction, which drops the router's patches. The netlist leaves out the cells
-# that have no timing view.
-write_db $::env(OUTPUT)
-write_def $final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $final.v
+# Written ahead of extraction, which drops the router's patches.
+write_final_views $final
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so one SPEF serves both corners. It is read for each
-# corner, since read once it leaves the fast corner's hold a few ps off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $final.spef
-}
+# The SPEF is read for each corner, since read once it leaves the fast corner's hold a few ps off.
+extract_final_parasitics $final {slow fast}
 
 # REPORTS
 report_clock_arrival "extracted"

@@ -194,7 +194,7 @@ $(TOP)/route/5_4_repair2.spef: $(TOP)/digest/repair2_parasitics
 
 $(eval $(call top_repair_round,repair3,$(TOP)/route/5_4_repair2.odb,$(TOP)/route/5_4_repair2.spef,$(TOP)/route/5_5_repair3_placed.odb,$(TOP)/route/5_5_repair3.odb))
 
-$(eval $(call top_digest,finish,$(TOP)/route/5_5_repair3.odb flow/adm_top/finish.tcl $(TOP_BACKEND)))
+$(eval $(call top_digest,finish,$(TOP)/route/5_5_repair3.odb flow/adm_top/finish.tcl flow/common/finish.tcl $(TOP_BACKEND)))
 $(TOP)/final/6_final.odb: $(TOP)/digest/finish
 	$(call run_backend_stage,finish,$(TOP)/route/5_5_repair3.odb,$@)
 
