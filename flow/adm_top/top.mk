@@ -113,8 +113,8 @@ $(SLICE_VIEWS)/adm_slice_FF.lib: $(TOP)/digest/slice_views
 	$(SLICE_PLACEHOLDER) --corner FF --scale 0.5 --outputs early --output $@
 
 # BACK END
-# Four threads a stage, since the machine is shared.
-TOP_THREADS := 4
+# Eight threads a stage, pinned so that a stage repeats exactly.
+TOP_THREADS := 8
 TOP_BACKEND_ENV = $(TOP_STAGE_ENV) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST) SLICE_LATENCY=$(SLICE_LATENCY)
 run_backend_stage = mkdir -p $(dir $(3)) && $(TOP_BACKEND_ENV) INPUT=$(2) OUTPUT=$(3) \
 	$(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/adm_top/$(1).tcl 2>&1 | tee $(basename $(3))$(4).log
