@@ -113,11 +113,14 @@ $(SLICE_VIEWS)/adm_slice_FF.lib: $(TOP)/digest/slice_views
 	$(SLICE_PLACEHOLDER) --corner FF --scale 0.5 --outputs early --output $@
 
 # BACK END
-# Eight threads a stage, pinned so that a stage repeats exactly.
+# Eight threads a stage, pinned so that a stage repeats exactly. The detailed routes run alone in
+# make signoff and take most of its time, so they get 14 of the 15 cores.
 TOP_THREADS := 8
+TOP_ROUTE_THREADS := 14
 TOP_BACKEND_ENV = $(TOP_STAGE_ENV) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST) SLICE_LATENCY=$(SLICE_LATENCY)
 run_backend_stage = mkdir -p $(dir $(3)) && $(TOP_BACKEND_ENV) INPUT=$(2) OUTPUT=$(3) \
-	$(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/adm_top/$(1).tcl 2>&1 | tee $(basename $(3))$(4).log
+	$(OPENROAD) -exit -no_init -threads $(if $(filter detail_route repair_route,$(1)),$(TOP_ROUTE_THREADS),$(TOP_THREADS)) \
+	flow/adm_top/$(1).tcl 2>&1 | tee $(basename $(3))$(4).log
 
 TOP_BACKEND := $(TOP_COMMON) flow/adm_top/backend.tcl $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 
