@@ -139,7 +139,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make top-check`, `make top-flat-timing` | the top's own checks on its latest database; both levels' final netlists and SPEF in sta, each mode and corner, with the chip's insertion and skew |
 | `make top-routed-picture` | the routed top drawn from its GDS |
 | `make top-check-scan-shift` | a random stream through the nine top chains, top netlist and eight slice netlists in Verilator (`top-check-scan-shift-cut` must fail) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks and each own check on its bad input (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks and each own check on its bad input (hours, outside CI). The slice runs at 8 threads a stage, the top at 4 to placement, 8 after it and 14 in its detailed routes |
 | `make model` | the three Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 
@@ -156,7 +156,7 @@ committed files.
 | tests/cases/ | directed cases and the bad inputs of the own checks |
 | model/ | Murphi models |
 | constraints/ | SDC by level and mode |
-| flow/ | ORFS synthesis settings and the OpenROAD stages |
+| flow/ | ORFS synthesis settings and the OpenROAD stages of each level; flow/common/ holds the procs that both levels call (setup, tap cells and pins, scan swap and stitch, routed repair, route checks, final views) |
 | scripts/ | kit setup, own checks, bank map generator, CI |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | doc/ | specification, plan, review, integration notes, bank map |
