@@ -175,6 +175,7 @@ include flow/handoff.mk
 # Both levels from a clean checkout to GDS, the sign-off command at each level, and the own checks
 # of the targets that the command does not measure. It takes hours and stays out of CI. A failing
 # own check is reported and the rest still run, so that one run shows every miss.
+# The sign-off runs come last and run alone, on 14 cores.
 OWN_CHECKS := check-clock-tree check-vt-share check-layers check-scan-shift top-check-scan-shift check-withdrawn top-check \
 	top-flat-timing xcheck bank-map
 # Each of them on its own bad input, where the check itself must fail.
@@ -184,6 +185,6 @@ signoff: place backend views top-finish top-gds
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
 	for test in $(OWN_CHECK_TESTS); do $(MAKE) $$test || { echo "own check test $$test failed"; status=1; }; done; \
-	signoff run signoff/adm_slice.toml --out build/signoff_slice || status=1; \
-	signoff run signoff/adm_top.toml --out build/signoff_top || status=1; \
+	signoff run signoff/adm_slice.toml -j 14 --out build/signoff_slice || status=1; \
+	signoff run signoff/adm_top.toml -j 14 --out build/signoff_top || status=1; \
 	exit $$status
