@@ -176,12 +176,13 @@ include flow/handoff.mk
 # of the targets that the command does not measure. It takes hours and stays out of CI. A failing
 # own check is reported and the rest still run, so that one run shows every miss.
 # The sign-off runs come last and run alone, on 14 cores.
+# The back ends of both levels start no placement, so each level's placement is named first.
 OWN_CHECKS := check-clock-tree check-vt-share check-layers check-scan-shift top-check-scan-shift check-withdrawn top-check \
 	top-flat-timing xcheck bank-map
 # Each of them on its own bad input, where the check itself must fail.
 OWN_CHECK_TESTS := test-checks test-backend-checks top-test-checks top-check-scan-shift-cut top-flat-timing-damaged
 .PHONY: signoff
-signoff: place backend views top-finish top-gds
+signoff: place backend top-place views top-finish top-gds
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
 	for test in $(OWN_CHECK_TESTS); do $(MAKE) $$test || { echo "own check test $$test failed"; status=1; }; done; \
