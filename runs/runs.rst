@@ -721,6 +721,19 @@ table.
      - 0
      - die 931.8 x 313.2 um
      - 28,321
+   * - `flow-factor-a901aa0 <flow-factor-a901aa0.rst>`_
+     - c55c9d7 against ea690ad and 0b29374
+     - both
+     - the slice to its final database and the top to global route, with the flow before and after
+       its shared code moved to flow/common/: every stage database equal; the top's global route
+       of the fitted RC
+     - +28.8 ps (top, global route)
+     - 0
+     - +6.1 ps
+     - 0
+     - not run
+     - die 931.8 x 313.2 um
+     - 28,425
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
