@@ -134,6 +134,56 @@ report_electrical "after repair_design"
 report_backend_timing "after repair_design"
 puts "repair: repair_design [expr {[clock seconds] - $start}] s"
 
+# SLEW LEFT BY THE RESIZER
+# repair_design buffers a net by its own estimate of the wire, which on a few long nets reads well
+# under their extraction: six load pins at 329 to 352 ps came through three rounds unchanged, each
+# at the far end of a BUFx16f or BUFx24 driver. Each load pin still over the limit on its extracted
+# net gets a repeater halfway from its driver, which takes that load alone.
+proc box_centre {box} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
+regexp {repair[0-9]*} [file tail $::env(OUTPUT)] round
+report_check_types -max_slew -violators -digits 1 > $reports.electrical_resized.txt
+set channel [open $reports.electrical_resized.txt]
+set slew_report [read $channel]
+close $channel
+set split 0
+foreach line [split $slew_report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+        error "repair: unread line in the slew report: $line"
+    }
+    set load [$block findITerm $pin]
+    if {$load eq "NULL" || ![$load isInputSignal]} {
+        puts "repair: $pin is no load pin and keeps its slew"
+        continue
+    }
+    set net [$load getNet]
+    set source {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [box_centre [$iterm getBBox]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set source [box_centre [[lindex [$bterm getBPins] 0] getBBox]]
+    }
+    if {![llength $source]} {
+        error "repair: the net of $pin has no driver"
+    }
+    lassign $source source_x source_y
+    lassign [box_centre [$load getBBox]] load_x load_y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
+        -location [list [expr {($source_x + $load_x) / 2.0}] [expr {($source_y + $load_y) / 2.0}]] \
+        -buffer_name ${round}_slew_buffer_$split -net_name ${round}_slew_net_$split
+    puts [format "repair: %s split from its driver at %.1f %.1f um, repeater at the midpoint" $pin $source_x $source_y]
+    incr split
+}
+puts "repair: $split loads split from their drivers"
+report_electrical "after the splits"
+
 # SETUP
 # Endpoints within the margin only, and no gate cloning: on the routed slice a clone sized here on
 # estimated nets drove a 400 ps slew once routed.
