@@ -9,7 +9,7 @@ file                          procs                                             
 ============================  ==========================================================  ==========================================
 flow/common/setup.tcl         cell LEF and Liberty reads, stage load, stage timing,       both levels' common.tcl, so every stage
                               scan-enable release
-flow/common/floorplan.tcl     tap cells, pin placement helpers                            floorplan.tcl and tapcell.tcl of each level
+flow/common/floorplan.tcl     tap cells, pin placement                                    floorplan.tcl and tapcell.tcl of each level
 flow/common/scan.tcl          scan flop swap, chain threading, port buffering             scan_swap.tcl and scan_stitch.tcl
 flow/common/repair.tcl        state before the edits, wire detach and restore, locked     repair.tcl of each level
                               and changed cells, nets to route again

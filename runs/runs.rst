@@ -734,6 +734,19 @@ table.
      - not run
      - die 931.8 x 313.2 um
      - 28,425
+   * - `top-route-ac03a56 <top-route-ac03a56.rst>`_
+     - ea690ad to detailed route, 0b29374 and ac03a56 for the repair rounds
+     - ``adm_top``
+     - the fitted-RC top of the release build's make signoff, routed at 14 threads in 32 min with
+       no violation; 67 slew pins extracted, 6 left by three rounds, then a midpoint repeater on
+       each such net: 3 pins after round 1, 1 after round 2; stopped in round 3's route
+     - +18.8 ps (round 2, extracted)
+     - 0
+     - +10.0 ps
+     - 0
+     - 0 (router)
+     - die 931.8 x 313.2 um
+     - 28,638 (round 2)
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.

@@ -105,14 +105,22 @@ ok   build/handoff/adm_top/adm_top.v: 0 x fakeregfile_128x64 (1 modules)
 check_withdrawn_macro: 12 files, 0 failed
 ```
 
-Open, each listed in signoff/pending with its figure and cause: the top's slew (6 pins at SS on
-three pool-unit nets; the route after each repair round moves wires around its new nets,
-runs/top-repair-route-drt.rst; a third round with stronger wire buffers is in the flow of 4017c9c
-and has not been run), the top's release run, and the slice size against the
-plan. The slice's release run has been made. The top's estimates are now fitted to its extraction
-(`top-rc-correlation`, 0fe1e5a); a top built with them reached global route (+28.8 ps) and has not
-been routed. doc/release.rst is not yet written. doc/plan.rst, doc/design_review.rst and runs/
-record the causes, and doc/integration.rst gives the figures of these runs.
+Open, each listed in signoff/pending with its figure and cause: the top's slew (6 pins at SS in
+the last sign-off run of the top, `top-repair2-ed2e843`), the top's release run, and the slice
+size against the plan. The slice's release run has been made.
+
+The release build has started: `make signoff` from a clean checkout, on a new machine with an
+empty build folder. It rebuilt the slice with every stage database equal to that of the flow
+before the shared flow code moved to flow/common/, and equal to the signed-off slice
+(`flow-factor-a901aa0`). It routed the top with the fitted RC for the first time
+(`top-route-ac03a56`): 32 minutes of detailed route at 14 threads, setup +18.2 ps and hold +1.1 ps
+extracted, and 67 slew pins before repair. Six of them, at the far end of long wires from strong
+drivers, stayed through three repair rounds because the resizer's own estimate reads them under
+the limit. The rounds now put a repeater halfway along such a net (ac03a56), and the extraction of
+the first round no longer shows them. The extraction of the second round reads 1 pin, a new net of that round, which the third round repaired; the build stopped during the third round's route and is not complete: the
+top's finish, the own checks and both sign-off runs of that `make signoff` have not run.
+doc/release.rst is not yet written. doc/plan.rst, doc/design_review.rst and runs/ record the
+causes, and doc/integration.rst gives the figures of the runs named above.
 
 ## Use
 
@@ -132,7 +140,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make views` | the hand-off views of both levels from their final databases, one folder a level under build/handoff (doc/integration.rst lists the files) |
 | `make check-withdrawn` | counts `fakeregfile_128x64` in every netlist and DEF that the flows and `make views` write, and fails on a file that is missing |
 | `make top-global-route`, `make top-finish`, `make top-gds` | the top's power grid, clock tree, routing and GDS |
-| `make top-repair` | the top's repair on its extracted routed database, in up to three rounds, each on the extraction of the one before (a round with nothing to repair starts no router): `mgmt_clk` port repeaters, slew with BUFx4f and stronger wire buffers, setup within 10 ps and hold, with only the changed nets routed again and a retry where the router stops with DRT-1231; in the chain to `make top-finish` (runs/top-repair-68a78b5.rst) |
+| `make top-repair` | the top's repair on its extracted routed database, in up to three rounds, each on the extraction of the one before (a round with nothing to repair starts no router): `mgmt_clk` port repeaters, slew with BUFx4f and stronger wire buffers, a BUFx12f halfway along each net whose extracted slew the resizer leaves over the limit, setup within 10 ps and hold, with only the changed nets routed again and a retry where the router stops with DRT-1231; in the chain to `make top-finish` (runs/top-repair-68a78b5.rst) |
 | `make top-flat-estimate` | flat timing of the top's tree stage (placement parasitics) beside the routed slice's netlist and SPEF, with the chip's insertion and skew |
 | `make top-rc-correlation` | the top's global-route and placement estimates against its extraction, per layer, net and path |
 | `make top-ir` | static drop of each top rail on the pdn database, with sign-off's resistances and bump points, worst node by layer from M9 to the slice pins |
