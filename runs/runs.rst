@@ -739,14 +739,15 @@ table.
      - ``adm_top``
      - the fitted-RC top of the release build's make signoff, routed at 14 threads in 32 min with
        no violation; 67 slew pins extracted, 6 left by three rounds, then a midpoint repeater on
-       each such net: 3 pins after round 1, 1 after round 2; stopped in round 3's route
-     - +18.8 ps (round 2, extracted)
+       each such net: 3 pins after round 1, 1 after round 2, none in the final extraction (flow's
+       session, SS and FF); stopped in the own checks
+     - +18.9 ps (final, extracted)
      - 0
      - +10.0 ps
      - 0
      - 0 (router)
      - die 931.8 x 313.2 um
-     - 28,638 (round 2)
+     - 28,641
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.

@@ -90,11 +90,21 @@ The pin left by round 2 is again on a net that the previous round's repair_desig
 Each round's new nets are sized without parasitics, so the last round's are judged only by the
 final extraction, and no round follows it.
 
+Final database
+--------------
+
+Round 3 split nothing and routed 6 nets (1,235 s, no violation). The finish stage's extraction
+reads setup +18.9 ps and hold +10.0 ps at SS with 28,641 cells. The slew on that database, read
+in a session of its own with the final SPEF at the slow and fast corners (the flow's view, not
+sign-off's, and without the typical corner)::
+
+   FINAL ELECTRICAL: 0 slew, 0 capacitance violations
+
 Not run yet
 -----------
 
-The build was stopped during round 3's route. Its result, the final database and its
-extraction, the GDS, the hand-off folders, the own checks and both sign-off runs of this
-``make signoff`` are still to come, in the same build folder, where every finished stage stands.
-The slew of the top is therefore not judged by sign-off in this build: the last sign-off figure
-is that of ``top-repair2-ed2e843`` (6 pins).
+The build was stopped during the own checks of ``make signoff``, after the top's GDS and both hand-off
+folders. The rest of the own checks and both sign-off runs of this ``make signoff`` are
+still to come, in the same build folder, where every finished stage stands. The slew of the top
+is therefore not judged by sign-off in this build: the last sign-off figure is that of
+``top-repair2-ed2e843`` (6 pins).

@@ -117,8 +117,10 @@ before the shared flow code moved to flow/common/, and equal to the signed-off s
 extracted, and 67 slew pins before repair. Six of them, at the far end of long wires from strong
 drivers, stayed through three repair rounds because the resizer's own estimate reads them under
 the limit. The rounds now put a repeater halfway along such a net (ac03a56), and the extraction of
-the first round no longer shows them. The extraction of the second round reads 1 pin, a new net of that round, which the third round repaired; the build stopped during the third round's route and is not complete: the
-top's finish, the own checks and both sign-off runs of that `make signoff` have not run.
+the first round no longer shows them. The extraction of the second round reads 1 pin, a new net of that round, which the third round repaired. The final extraction reads setup +18.9 ps and hold +10.0 ps and, in
+the flow's own session at SS and FF, no slew pin over the limit. The build stopped during the own
+checks and is not complete: the rest of them and both sign-off runs of that `make signoff` have
+not run.
 doc/release.rst is not yet written. doc/plan.rst, doc/design_review.rst and runs/ record the
 causes, and doc/integration.rst gives the figures of the runs named above.
 
