@@ -8,16 +8,15 @@ decision per pipeline per cycle, and software configures the block through the m
 on the west edge. Ports, fields, commands and orders are specified in doc/interface.rst, and the
 floorplan and the derivation of every budget in doc/plan.rst.
 
-The slice is signed off and the top is not: in the top's first whole sign-off run every check
-passes but electrical, where slew is still over the limit on 6 pins. Every figure below names the
-run that measured it, and runs/runs.rst gives the commit of each run. The figures are those of the
-last routed builds:
+Both levels are signed off: the release runs of release 1.0 read SIGNOFF PASS at ``adm_slice``
+and at ``adm_top`` (doc/release.rst). Every figure below names the run that measured it, and
+runs/runs.rst gives the commit of each run. The figures are those of the release build,
+``release-7659d53``, unless a row names another run:
 
-- ``slice-eco-4657c1b``: the slice, signed off by its whole sign-off run and again by the release
-  run ``release-slice-28eb8c2``,
-- ``top-repair2-ed2e843``: the top on that slice, routed, repaired on its extraction and routed
-  again in two rounds, and checked by its first whole sign-off run,
-- ``top-repair2-ed2e843``, flat: ``make top-flat-timing``'s script over both final netlists.
+- the slice, equal stage for stage to the signed-off slice of ``slice-eco-4657c1b``,
+- the top on that slice, routed, repaired on its extraction in three rounds
+  (``top-route-ac03a56``), and signed off by its release run,
+- flat timing, ``make top-flat-timing``'s script over both final netlists of that build.
 
 Placement and edges
 -------------------
@@ -207,25 +206,25 @@ insertion only through a flat timing run of both netlists with their parasitics,
      - budget
      - run
    * - slice clock pins (8)
-     - 231.2 to 237.5
+     - 231.1 to 239.1
      -
      - 245 ps
-     - ``top-repair2-ed2e843``, extracted
+     - ``release-7659d53``, extracted
    * - inside one slice, from its clock pin
      - 267.0, skew 79.0
      - skew 58.2
      - 270 ps
-     - ``slice-eco-4657c1b``
+     - ``release-7659d53``
    * - top registers (1,082)
-     - 452.2 to 507.6, 492.6 on average
+     - 464.6 to 509.3, 491.3 on average
      -
      - 595 ps
-     - ``top-repair2-ed2e843``, extracted
+     - ``release-7659d53``, extracted
    * - every ``clk`` sink of the chip (54,682)
-     - 507.6 at the latest, skew 90.4
-     - 353.9 at the latest, skew 72.6
+     - 509.3 at the latest, skew 92.2
+     - 355.8 at the latest, skew 68.3
      - 595 ps, skew 100 ps
-     - ``top-repair2-ed2e843``, flat
+     - ``release-7659d53``, flat
 
 The chip's sinks are the 1,082 top registers and the clock pins of the slices' registers and SRAMs.
 The clock enters on a repeated trunk of SLVT buffers from the pin to the spine centre,
@@ -234,8 +233,8 @@ register tree is built against the latency of the slices' registers that their t
 with 6 delay buffers ahead of its root, so the top's registers sit inside the slices' window and
 the ports into the slices keep their hold by buffers in the data paths. At SS the latest sink is a
 pool-unit register and the earliest a slice register; at FF the latest is an SRAM write clock in
-``u_slice_3``. The same figures hold in shift mode. ``mgmt_clk`` enters on its own repeated trunk
-from the west pin to its tree and reaches its 469 top registers with 267.2 to 277.4 ps of insertion at SS.
+``u_slice_1``. The same figures hold in shift mode. ``mgmt_clk`` enters on its own repeated trunk
+from the west pin to its tree and reaches its 469 top registers with 271.4 to 281.8 ps of insertion at SS.
 
 In shift mode the flat run finds no arrival at 10,960 of the ``clk`` sinks, because the timer
 passes no edge through a clock gate whose test enable is held high. They are counted apart, and the
@@ -347,19 +346,19 @@ check draws each slice's current, from the slice's own run, at the slice's suppl
    * - slice power
      - 68.04 mW
      -
-     - ``slice-eco-4657c1b``
+     - ``release-7659d53``
    * - block power, each slice at its own figure
-     - 552.5 mW
+     - 552.6 mW
      -
-     - ``top-repair2-ed2e843``
+     - ``release-7659d53``
    * - slice static IR drop
      - 0.86% on VDD, 0.79% on VSS
      - 1%
-     - ``slice-eco-4657c1b``
+     - ``release-7659d53``
    * - top static IR drop
      - 1.64% on VDD, 1.81% on VSS
      - 2%
-     - ``top-repair2-ed2e843``
+     - ``release-7659d53``
 
 Added up, the two levels take 2.50% (VDD) and 2.60% (VSS) of the 3% a rail.
 
@@ -369,9 +368,9 @@ Hand-off views
 ``make views`` writes one folder a level from the final databases, build/handoff/adm_slice and
 build/handoff/adm_top, each with a SHA256SUMS file. The bank map is doc/bank_map.rst, written by
 scripts/bank_map.tcl. The SRAM macros' own LEF and Liberty come from the kit and are not part of
-the hand-off. Both folders were written by ``handoff-7f03ecb``, from the final databases of
-``slice-eco-4657c1b`` and ``top-repair-68a78b5``; the top's folder was written again from the final
-database of ``top-repair2-ed2e843`` (``make handoff-top``, recorded with that run).
+the hand-off. The folders of release 1.0 were written by ``make signoff`` in the release build
+(``release-7659d53``), from the final databases that its release runs signed off; their checksums
+are listed in that record.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +406,7 @@ database of ``top-repair2-ed2e843`` (``make handoff-top``, recorded with that ru
 
 ``make check-withdrawn`` reads both hand-off netlists together with every netlist and DEF that the
 flows write, and counts ``fakeregfile_128x64`` in each. The withdrawn macro must appear in none
-(none of the twelve files holds it in ``handoff-7f03ecb``).
+(none of the twelve files holds it in ``release-7659d53``).
 
 Each level has one SPEF and no SPEF per corner. The kit's extraction rules hold a single corner,
 so the final stage extracts once and the flow reads that file at SS, TT and FF alike. The corners
@@ -425,8 +424,8 @@ The kit's SRAM macros have one typical Liberty view, which the flow reads at eve
 Open items
 ----------
 
-These items stand in signoff/pending with the figures of the runs above, and the block is handed
-over with them.
+These items stand in signoff/pending. Neither is a check of the sign-off command, and both levels
+are signed off with them.
 
 .. list-table::
    :header-rows: 1
@@ -434,19 +433,12 @@ over with them.
    * - item
      - figure
      - run
-   * - top slew
-     - 6 pins over the 320 ps limit at SS (2 at TT, 2 at FF), worst 367.9 ps, the loads of three
-       pool-unit nets
-     - ``top-repair2-ed2e843``
-   * - top sign-off
-     - the first whole run passes every check but electrical (the slew above); no release run yet
-     - ``top-repair2-ed2e843``
    * - top die
-     - 931.8 x 313.2 um against the planned 700 x 250 um
-     - ``top-backend-d09cc34``
+     - 931.8 x 313.2 um against the planned 700 x 250 um, within the specification's 296,000 um2
+     - ``release-7659d53``
    * - slice size
      - 67,928 cells synthesized against the planned 24,000
-     - ``slice-eco-4657c1b``
+     - ``release-7659d53``
 
 Status registers to poll
 ------------------------

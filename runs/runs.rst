@@ -748,6 +748,19 @@ table.
      - 0 (router)
      - die 931.8 x 313.2 um
      - 28,641
+   * - `release-7659d53 <release-7659d53.rst>`_
+     - make signoff of 0b29374, ac03a56 and f053eee; release runs of 7659d53
+     - both
+     - release 1.0: the own checks of make signoff all pass, the slice's run SIGNOFF PASS, the
+       top's run stopped by the kernel for memory after its electrical check had failed only on
+       the stale slew row; release runs SIGNOFF PASS at both levels (29 and 30 checks)
+     - +18.9 ps (top), +0.15 ps (slice)
+     - 0
+     - +10.0 ps (top), +5.3 ps (slice)
+     - 0
+     - 0 (drc, both levels)
+     - die 931.8 x 313.2 um
+     - 28,641
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
@@ -755,7 +768,7 @@ with scan, less the ten macros. The area column gives the die and the utilizatio
 .. figure:: adm_top_routed.png
    :width: 600
 
-   The routed top of ``top-repair2-ed2e843``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
+   The routed top of ``release-7659d53``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
    the eight slices in two mirrored rows, their SRAM columns at the west and east edges, and the
    crossbar in the spine between the rows.
 

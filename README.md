@@ -12,41 +12,38 @@ from an asynchronous management channel. The target is ASAP7, with 80 SRAM macro
 
 ## Targets
 
-**The design is not signed off.** The slice is: its whole sign-off run and its release run read
-SIGNOFF PASS. The top is not: its first whole sign-off run passes every check but electrical,
-where slew is still over the limit on 6 pins at SS. Each figure below names its
-run and the commit that made it; runs/runs.rst lists the runs and runs/ holds their records. The
-slice figures come from `slice-eco-4657c1b` (RTL of f847ea0, flow of 4657c1b), whose whole run and
-release run (`release-slice-28eb8c2`, checkout of 28eb8c2) read SIGNOFF PASS with 28 and 29 checks
-passing. The top figures come from `top-repair2-ed2e843` (RTL of e94d0a2, flow of 41f9d1c to
-detailed route, of 68a78b5 for the first routed repair round and of ed2e843 for the second),
-checked by a whole sign-off run (SIGNOFF OPEN: 28 checks pass, electrical is open), and flat timing ran over both final netlists of that
-pair.
+**Both levels are signed off.** Release 1.0 (doc/release.rst) was built by one `make signoff`
+from a clean checkout in an empty build folder, and `signoff run --release` then read SIGNOFF
+PASS at `adm_slice` (29 checks) and at `adm_top` (30 checks) on that build, with every own check
+passing. The record is `release-7659d53` (checkout of 7659d53; the flow of the build is that of
+f053eee, whose stage digests it matched). Each figure below names its run. The slice of the
+release build is the slice of `slice-eco-4657c1b` again, stage for stage. runs/runs.rst lists the
+runs and runs/ holds their records.
 
 | target | specification | measured | run (commit) | status |
 |---|---|---|---|---|
-| decision latency, port to port | at most 9 cycles | exactly 9 for each of 12,008 decisions of the workload, on the RTL and in sign-off's gate-level runs of both final netlists (four starts each: the slice's inside the RTL top, the top's with the slices' RTL) | `release-slice-28eb8c2` (28eb8c2), `top-repair-68a78b5` (7f03ecb), bench of 1cb0b91 | met |
+| decision latency, port to port | at most 9 cycles | exactly 9 for each of 12,008 decisions of the workload, on the RTL and in sign-off's gate-level runs of both final netlists (four starts each: the slice's inside the RTL top, the top's with the slices' RTL) | `release-7659d53` (7659d53) | met |
 | decisions per cycle, 8 pipelines | at least 8.0 | 8.000, with eight decisions in every cycle of the 1,200-cycle window, on the RTL and on both final netlists | as above | met |
 | egress busy denials, uniform load | reported | 625 ppm (6 of 9,600 in the window), the same on the RTL and both final netlists | as above | reported |
 | core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | -35.3 ps, TNS -0.37 ns on the RC fitted to extraction (-2.5 ps on the platform's RC values) | `slice-backend-5626008` (5626008), `slice-place-f847ea0` (f847ea0) | met |
-| core clock, slice routed | 800 MHz, setup and hold at SS and FF | met in the whole sign-off run: slack 36 of 36 items (setup worst +0.2 ps at SS in the flow's extraction, hold +6.1 ps at FF); before the ECO rounds -21.0 ps on 5 endpoints, outputs -20.3 ps on 12 ports and hold -9.9 ps (5626008) | `slice-eco-4657c1b` whole run (4657c1b) | met |
-| core clock, top | same | met: sign-off's slack check passes all 36 items (setup +20.2 ps at SS and hold +10.1 ps in the flow's extraction) | `top-repair2-ed2e843` whole run (checkout of ded977b) | met |
-| core clock, flat over both levels | same | func at SS: setup +0.2 ps, hold +14.6 ps over both final netlists; func at FF: setup +228.0 ps, hold +5.0 ps; shift at SS: hold +21.4 ps and at FF +6.2 ps, over the sinks that have an arrival there (10,960 slice sinks behind clock gates whose test enable is held high have none); no session reports a miss | `top-repair2-ed2e843` flat (ed2e843 with the slice of 4657c1b) | met in both modes at SS and FF |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in the whole run (28 checks) and in the release run (29 checks, with the record check): slack 36 of 36 items (setup +0.15 ps, hold +5.3 ps), electrical, clocks, IR, drc, lvs, 24 netlist simulations and mutants (28 of 30, 19 of 20) | `slice-eco-4657c1b` (4657c1b), `release-slice-28eb8c2` (28eb8c2) | met |
-| top sign-off | SIGNOFF PASS | not signed off. The first whole run of the routed top: every check passes but electrical, slew on 6 pins at SS (SIGNOFF OPEN, 28 checks passing: drc on 602 of 3,008 windows, lvs, routing, slack, clocks, bench, coverage, mutants, 24 netlist simulations, IR). drc passed on the first round's GDS as well (`--only drc`, 602 of 3,008 windows) | `top-repair2-ed2e843` (checkout of ded977b) | open |
-| slew | at most 320 ps | slice: none over at any corner; top 6 pins over at SS (2 at TT, 2 at FF), worst 367.9 ps, the loads of three pool-unit nets. 118 pins at SS before the routed repair, 54 after its first round, 6 after its second; the `mgmt_clk` root buffer's input (588.1 ps in 41f9d1c) is on repeaters | `slice-eco-4657c1b`, `top-repair2-ed2e843` | met at the slice, open at the top |
-| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | flat over the chip: 507.6 ps at SS at a pool-unit register and 353.9 ps at FF at an SRAM write clock; slice alone 267.0 ps at SS | `top-repair2-ed2e843` flat, `slice-eco-4657c1b` | met at SS and FF |
-| skew | at most 100 ps over the chip | flat over the chip: 90.4 ps at SS over 54,682 sinks, 72.6 ps at FF; slice alone 79.0 ps at SS and 58.2 ps at FF | `top-repair2-ed2e843` flat, `slice-eco-4657c1b` | met at SS and FF |
-| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS; top 1.64% on VDD and 1.81% on VSS with each slice drawing its own run's 68.04 mW; 2.50% and 2.60% for both levels together | `slice-eco-4657c1b`, `top-repair2-ed2e843` whole run | met |
-| slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 67,928 synthesized and 73,885 routed with the RTL of f847ea0 (64,679 and 71,610 in f4f227e) | `slice-eco-4657c1b` | open (planned size corrected in doc/plan.rst) |
-| top cells | planned 16,000, limit 32,000 | 28,321 routed | `top-repair2-ed2e843` | met |
-| slice outline | 220.32 x 110.16 um (23,790 to 24,760 um2) at 52% utilization | 24,270.5 um2, 56.1% routed with macros | `slice-backend-5626008` (5626008) | met |
-| top outline | at most 296,000 um2, two rows of four slices, channels at most 12 um | 931.8 x 313.2 um (291,847 um2), 9.94 um channels | `top-backend-d09cc34` (d09cc34) | met (larger than the planned 700 x 250 um) |
-| SLVT share | at most 25% of cells | slice 20.6%, top 13.0% | `slice-eco-4657c1b`, `top-repair2-ed2e843` | met |
-| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6 (`make check-layers`), top M1 to M7 (wire on M7, none on M8 and M9 but the grid) | `slice-eco-4657c1b`, `top-backend-41f9d1c` | met |
-| mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 26 of 30 and 17 of 20 (again in the whole run of `top-repair2-ed2e843`: survivors 7, 9, 12, 18 and 91, 92, 108); slice 28 of 30 and 19 of 20 again in the whole run of 5626008 (survivors 18 and 20 of the whole draw, 105 of the control draw). The top passes because the owner's rework took old survivor 23 out of the draw, not through a better test; survivors 9 and 18 are reached by no test within the specification | `mutants-fc09d71` (71d5986) | met, with survivors listed |
-| coverage | 90% of lines and branches | top 99.3% and 97.5% (bench before 1cb0b91, and again in the whole run of `top-repair2-ed2e843`); slice 99.5% and 97.6% | `slice-place-f847ea0` (f847ea0), `slice-backend-5626008` (5626008) | met |
-| withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in each of the twelve files: synthesized, placed, final and hand-off netlists and DEFs of both levels (output below) | `handoff-7f03ecb` (7f03ecb), again on the top of `top-repair2-ed2e843` | met |
+| core clock, slice routed | 800 MHz, setup and hold at SS and FF | sign-off's slack check passes 36 of 36 items: setup +0.15 ps at SS, hold +5.3 ps at FF | `release-7659d53` (the slice of `slice-eco-4657c1b`) | met |
+| core clock, top | same | sign-off's slack check passes 36 of 36 items: setup +18.9 ps at SS, hold +10.0 ps at FF | `release-7659d53` | met |
+| core clock, flat over both levels | same | func at SS: setup +0.2 ps, hold +14.6 ps over both final netlists; func at FF: setup +263.8 ps, hold +5.0 ps; shift at SS: hold +21.4 ps and at FF +6.2 ps, over the sinks that have an arrival there (10,960 slice sinks behind clock gates whose test enable is held high have none); no session reports a miss | `release-7659d53`, `make top-flat-timing` | met in both modes at SS and FF |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff`'s run and in the release run, 29 checks each (electrical, clocks, IR, drc, lvs, 24 netlist simulations, mutants 28 of 30 and 19 of 20) | `release-7659d53` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run, 30 checks (drc on 602 of 3,008 windows, lvs, routing, slack, electrical, clocks, IR, bench, 24 netlist simulations, coverage, mutants). `make signoff`'s own run of the top passed every check that it reached but one item, the stale pending row for slew, and was then stopped by the kernel for memory (see Open) | `release-7659d53` | met |
+| slew | at most 320 ps | slice: none over at any corner; top: none over at any corner or mode, worst 316.8 ps at SS (311.3 ps at TT, 310.5 ps at FF). 67 pins over at SS before the routed repair rounds | `release-7659d53`, `top-route-ac03a56` | met |
+| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | flat over the chip: 509.3 ps at SS at a pool-unit register and 355.8 ps at FF at an SRAM write clock; slice alone 267.0 ps at SS | `release-7659d53` flat and own checks | met at SS and FF |
+| skew | at most 100 ps over the chip | flat over the chip: 92.2 ps at SS over 54,682 sinks, 68.3 ps at FF; slice alone 79.0 ps at SS and 58.2 ps at FF | `release-7659d53` flat and own checks | met at SS and FF |
+| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS; top 1.64% on VDD and 1.81% on VSS with each slice drawing its own run's 68.04 mW; 2.50% and 2.60% for both levels together | `release-7659d53` | met |
+| slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 67,928 synthesized and 73,885 routed with the RTL of f847ea0 (64,679 and 71,610 in f4f227e) | `release-7659d53` | open (planned size corrected in doc/plan.rst) |
+| top cells | planned 16,000, limit 32,000 | 28,641 routed | `release-7659d53` | met |
+| slice outline | 220.32 x 110.16 um (23,790 to 24,760 um2) at 52% utilization | 24,270.5 um2, 56.1% routed with macros | `slice-backend-5626008` (5626008), again in `release-7659d53` | met |
+| top outline | at most 296,000 um2, two rows of four slices, channels at most 12 um | 931.8 x 313.2 um (291,847 um2), 9.94 um channels | `release-7659d53` | met (larger than the planned 700 x 250 um) |
+| SLVT share | at most 25% of cells | slice 20.6%, top 12.9% | `release-7659d53` own checks | met |
+| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6 (`make check-layers`), top M1 to M7 (wire on M7, none on M8 and M9 but the grid; `make top-check`) | `release-7659d53` own checks | met |
+| mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 26 of 30 and 17 of 20 (survivors 7, 9, 12, 18 and 91, 92, 108); slice 28 of 30 and 19 of 20 (survivors 18, 20 and 105). The top passes because the owner's rework took old survivor 23 out of the draw, not through a better test; survivors 9 and 18 are reached by no test within the specification (`mutants-fc09d71`) | `release-7659d53` | met, with survivors listed |
+| coverage | 90% of lines and branches | top 99.3% and 97.5%; slice 99.5% and 97.6% | `release-7659d53` | met |
+| withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in each of the twelve files: synthesized, placed, final and hand-off netlists and DEFs of both levels (output below) | `release-7659d53` | met |
 
 ## What is closed and what is open
 
@@ -68,26 +65,20 @@ Closed: the specification (doc/interface.rst), the plan and review tables (three
 map, three Murphi models (the counter protocol and the release bound), the RTL of both levels at
 full size, the reference model and the self-checking testbench (twelve runs, bit for bit), the
 four-state check, coverage at both levels, the constraints by mode, the kit setup without the
-withdrawn macro, the slice flow from synthesis to GDS with its own checks (floorplan, supply, scan
-shift through all eight chains, insertion and skew, SLVT share, layers), the top flow from
-synthesis to GDS with the top's own flops in scan, a shift through all nine top chains and the
-eight slices on the final netlists, the top's own checks (channels, layers, SLVT share, the 80
-SRAMs) and flat timing of both levels with the chip's insertion and skew.
+withdrawn macro, the flows of both levels from synthesis to GDS with their repair on the extracted
+routed database, scan through all eight slice chains and the nine top chains, the own checks
+(floorplan, supply, insertion and skew, SLVT share, layers, channels, the 80 SRAMs), flat timing of
+both levels with the chip's insertion and skew, the hand-off views of both levels, and sign-off:
+SIGNOFF PASS at both levels in the release runs of `release-7659d53`.
 
-Closed in `slice-eco-4657c1b` and its release run: the slice is signed off (whole run and
-release run SIGNOFF PASS), after the ECO moved the last failing flops to SLVT and two rounds of
-useful skew and hold repair ran on the routed slice. Closed in `top-backend-41f9d1c` and
-`top-repair-68a78b5` and `top-repair2-ed2e843`: the top, routed on the routed slice's own views,
-meets its own setup and hold, the clocks, the reserved `dec_data` ports, levels and the IR drop,
-and its first whole sign-off run passes every check but electrical, drc and lvs included; its
-repair on the extracted routed database is in the chain, puts the `mgmt_clk` port on repeaters and
-took the slew misses from 118 to 54 in its first round and to 6 in its second. Flat over both final netlists, the chip meets setup, hold,
-insertion and skew in both modes at SS and FF. Both final netlists run the workload in sign-off's
-gate-level simulation with exactly nine cycles of latency and 8.0 decisions a cycle. `make views`
-wrote both hand-off folders (`handoff-7f03ecb`), the top's again from the final database of
-`top-repair2-ed2e843` (`make handoff-top`), and the withdrawn macro is in none of the twelve
-netlists and DEFs. The check's output on that pair, with the slice's files read from the slice's
-own build folder and shown here under build/:
+The top's last open check was slew. The routed top had 67 pins over the limit before repair, and
+six of them, at the far end of long wires from strong drivers, stayed through three rounds of
+repair_design because its own estimate read them under the limit. The repair rounds now put a
+repeater halfway along each net whose extracted slew is still over the limit (ac03a56), and
+sign-off reads no pin over the limit at any corner (`top-route-ac03a56`, `release-7659d53`).
+
+The withdrawn macro is in none of the twelve netlists and DEFs of the release build. The check's
+output from `make signoff`:
 
 ```
 ok   build/adm_slice/synth/orfs/results/asap7/adm_slice/base/1_2_yosys.v: 0 x fakeregfile_128x64 (68 modules)
@@ -98,31 +89,27 @@ ok   build/adm_slice/final/6_final.def: 0 x fakeregfile_128x64 (395012 component
 ok   build/handoff/adm_slice/adm_slice.v: 0 x fakeregfile_128x64 (1 modules)
 ok   build/adm_top/synth/orfs/results/asap7/adm_top/base/1_2_yosys.v: 0 x fakeregfile_128x64 (22 modules)
 ok   build/adm_top/synth/1_synth.v: 0 x fakeregfile_128x64 (22 modules)
-ok   build/adm_top/place/3_place.def: 0 x fakeregfile_128x64 (33115 components)
+ok   build/adm_top/place/3_place.def: 0 x fakeregfile_128x64 (33179 components)
 ok   build/adm_top/final/6_final.v: 0 x fakeregfile_128x64 (1 modules)
-ok   build/adm_top/final/6_final.def: 0 x fakeregfile_128x64 (324381 components)
+ok   build/adm_top/final/6_final.def: 0 x fakeregfile_128x64 (323766 components)
 ok   build/handoff/adm_top/adm_top.v: 0 x fakeregfile_128x64 (1 modules)
 check_withdrawn_macro: 12 files, 0 failed
 ```
 
-Open, each listed in signoff/pending with its figure and cause: the top's slew (6 pins at SS in
-the last sign-off run of the top, `top-repair2-ed2e843`), the top's release run, and the slice
-size against the plan. The slice's release run has been made.
+Open, each listed in signoff/pending:
 
-The release build has started: `make signoff` from a clean checkout, on a new machine with an
-empty build folder. It rebuilt the slice with every stage database equal to that of the flow
-before the shared flow code moved to flow/common/, and equal to the signed-off slice
-(`flow-factor-a901aa0`). It routed the top with the fitted RC for the first time
-(`top-route-ac03a56`): 32 minutes of detailed route at 14 threads, setup +18.2 ps and hold +1.1 ps
-extracted, and 67 slew pins before repair. Six of them, at the far end of long wires from strong
-drivers, stayed through three repair rounds because the resizer's own estimate reads them under
-the limit. The rounds now put a repeater halfway along such a net (ac03a56), and the extraction of
-the first round no longer shows them. The extraction of the second round reads 1 pin, a new net of that round, which the third round repaired. The final extraction reads setup +18.9 ps and hold +10.0 ps and, in
-the flow's own session at SS and FF, no slew pin over the limit. The build stopped during the own
-checks and is not complete: the rest of them and both sign-off runs of that `make signoff` have
-not run.
-doc/release.rst is not yet written. doc/plan.rst, doc/design_review.rst and runs/ record the
-causes, and doc/integration.rst gives the figures of the runs named above.
+- The top's sign-off run inside `make signoff` did not finish. Its electrical check failed on one
+  item, the pending row for the top's slew, which had nothing left under it, and the kernel then
+  stopped the run for memory because we had started other sign-off runs beside it. Both levels are
+  signed off by the release runs on the same build, which ran every check; a `make signoff` that
+  reads SIGNOFF PASS at both levels in one invocation has not been shown yet (`full_signoff_run`).
+- The slice's size against the plan: 67,928 cells synthesized against the planned 24,000. The
+  plan was corrected to the measured size; the specification's cell figures are estimates.
+- The top's die against the plan: 931.8 x 313.2 um against the planned 700 x 250 um, within the
+  specification's 296,000 um2.
+
+Figures that rest on the typical-only SRAM views (the slice's Liberty models, paths through an
+SRAM, flat timing, power and IR) are estimates, as doc/integration.rst lists.
 
 ## Use
 
@@ -149,7 +136,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make top-check`, `make top-flat-timing` | the top's own checks on its latest database; both levels' final netlists and SPEF in sta, each mode and corner, with the chip's insertion and skew |
 | `make top-routed-picture` | the routed top drawn from its GDS |
 | `make top-check-scan-shift` | a random stream through the nine top chains, top netlist and eight slice netlists in Verilator (`top-check-scan-shift-cut` must fail) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks and each own check on its bad input (hours, outside CI). The slice runs at 8 threads a stage, the top at 4 to placement, 8 after it and 14 in its detailed routes |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks and each own check on its bad input (hours, outside CI). The slice runs at 8 threads a stage, the top at 4 to placement, 8 after it and 14 in its detailed routes. A top sign-off run at 14 cores takes up to 37 GB, so no other sign-off run may share a 47 GB machine with it |
 | `make model` | the three Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 
