@@ -119,8 +119,8 @@ Figures that rest on an SRAM arc, the flat timing through the slices, and the po
 are estimates, because the kit's SRAMs have only a typical Liberty view, read at every corner
 with 10% derated each way.
 
-What is not signed off
-----------------------
+Open items
+----------
 
 The design is signed off at both levels. These items remain in signoff/pending as notes against
 the plan, with their figures:
