@@ -70,7 +70,7 @@ We had started the slice's release run and a recording run of the top beside it.
 run alone at 14 cores, the machine's memory in use reached 37 GB of 47, so a top run cannot share
 the machine with another sign-off run. A first top release run, started beside the slice's release run, was
 stopped the same way after bench. The top's checks of this build were then run once more, alone,
-by its release run below.
+by its release run below, and by a second ``make signoff`` at the end of this record.
 
 The top's figures differ from those of ``top-repair2-ed2e843`` by under 2%; they were written to
 runs/signoff.csv by ``signoff run --only design,bench,size,placement,routing,slack,power,exceptions,constrained --record``
@@ -147,8 +147,22 @@ first 12 digits::
 The routed top is drawn in runs/adm_top_routed.png from this build's GDS
 (``make top-routed-picture``'s script).
 
-A ``make signoff`` of 7659d53 in the same build folder, to show both verdicts in one
-invocation, was not made in this record.
+make signoff of 7659d53
+-----------------------
+
+To show both verdicts in one invocation, ``make signoff`` ran again on the checkout of 7659d53 in
+the same build folder, alone on the machine (2 h 2 min). Every stage digest matched, so nothing
+was built again. The slice's three Liberty views, its LEF and both hand-off folders were written
+again, because those targets follow file dates and the checkout was new; each came out with the
+same sha256 as before. The own checks gave the same lines as above, each failed on its bad input,
+and both sign-off runs passed::
+
+   SIGNOFF PASS adm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 2489 s
+   SIGNOFF PASS adm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures equal those of its release run (setup +18.9 ps, hold +10.0 ps, 552.57 mW,
+1,469,613 um of wire).
 
 Not checked
 -----------

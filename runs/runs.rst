@@ -749,11 +749,12 @@ table.
      - die 931.8 x 313.2 um
      - 28,641
    * - `release-7659d53 <release-7659d53.rst>`_
-     - make signoff of 0b29374, ac03a56 and f053eee; release runs of 7659d53
+     - make signoff of 0b29374, ac03a56 and f053eee, again of 7659d53; release runs of 7659d53
      - both
-     - release 1.0: the own checks of make signoff all pass, the slice's run SIGNOFF PASS, the
-       top's run stopped by the kernel for memory after its electrical check had failed only on
-       the stale slew row; release runs SIGNOFF PASS at both levels (29 and 30 checks)
+     - release 1.0: the first make signoff's top run failed only on the stale slew row and was
+       stopped by the kernel for memory; make signoff of 7659d53 on the same build: every own
+       check passes, SIGNOFF PASS at both levels (29 and 30 checks); release runs SIGNOFF PASS at
+       both levels
      - +18.9 ps (top), +0.15 ps (slice)
      - 0
      - +10.0 ps (top), +5.3 ps (slice)
