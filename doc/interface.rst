@@ -104,7 +104,7 @@ data ports.
      - 1, 32, 1
      - out
      - mgmt_clk
-     - reply words
+     - reply words, held until taken
    * - ``mgmt_out_ready``
      - 1
      - in
@@ -213,7 +213,7 @@ slice's own; ``EW`` = 58 (egress half), ``RW`` = 19 (release half).
      - transfer finished (one-cycle pulse), with read data
 
 Egress half (``half``): ``[4:0]`` egress port within the owner, ``[7:5]`` queue, ``[9:8]``
-service pool, ``[20:10]`` length, ``[21]`` lossless, ``[25:22]`` alpha code of the queue,
+service pool, ``[20:10]`` length, ``[21]`` lossless (bit 36 of the request's ingress threshold word), ``[25:22]`` alpha code of the queue,
 ``[41:26]`` queue minimum, ``[57:42]`` hard cap. Release half (``rhalf``): ``[4:0]`` egress port
 within the owner, ``[7:5]`` queue, ``[18:8]`` length. The owner field is egress port ``[12:10]``.
 
@@ -570,7 +570,7 @@ which the round robin shares between the slice that keeps sending and the slices
 sending slice's queue gains one release for each release of the burst, so a burst of three leaves it
 holding three and a burst of four fills its four places and loses the next release. The model
 ``model/release_bound.m`` finds no loss for any pattern within the bound, with any drains, folds and
-keys (doc/protocol_models.rst).
+keys (doc/protocol_models.rst). How long a release waits at the owner is free.
 
 At the source a release and a refund can enter in one cycle, and with every request on one bank
 (the one-bank mix) refunds can outrun the drains. An input lost there is counted in status
@@ -668,6 +668,8 @@ Further rules of the management channel:
 - ``mgmt_out_last`` is low whenever ``mgmt_out_valid`` is low.
 - Only one command is outstanding: once the next command is complete, ``mgmt_in_ready`` stays low
   until the previous reply has been sent.
+- A command reaches the slices within 64 cycles of clk after its last word has been taken and the
+  previous reply has been sent.
 - On the ``cfg_`` bus, ``cfg_table`` selects the ingress table (0), the egress table (1) or the
   status registers (2, with ``cfg_addr`` as the index), and ``cfg_done`` pulses once for every
   transfer that a slice receives.
@@ -682,8 +684,8 @@ slice, so the eight copies never differ; in that slot a request for another addr
 "table busy". While a write is pending, a request that reads its address gets the pending data.
 
 ``cfg_done`` is a one-cycle pulse registered one edge after the slot that serves the transfer (one
-edge after the load edge for a status read), and ``cfg_rdata`` is valid with it and zero for a
-write. The next transfer to a slice starts only after that slice's ``cfg_done``. A write to the
+edge after the load edge for a status read or write), and ``cfg_rdata`` is valid with it and zero
+for a table write (a status write returns the count, as a read does). The next transfer to a slice starts only after that slice's ``cfg_done``. A write to the
 status registers changes nothing and completes with ``cfg_done``.
 
 A pool size write takes effect at the edge at which the configuration master writes it.
@@ -692,7 +694,9 @@ Status registers
 ----------------
 
 Status registers are 16-bit counters that saturate at 65,535 and clear on a core reset. A status
-register counts an event one cycle after its edge. Slice indexes 5 to 255 read 0.
+register counts an event at the next edge (slice registers 1 to 4 at the second edge, the edge of
+an egress busy denial being the response edge 7), and a status read returns the count registered
+at its load edge. Indexes 5 to 255 read 0 at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -739,9 +743,10 @@ A management reset clears the packet decoder and drops a command in progress, an
 tables and pools untouched. After it ends, the next word on ``mgmt_in`` is a header. A reset of
 either domain resets both sides of the management FIFOs by a handshake: neither side leaves reset
 until it has seen the other side enter it. ``mgmt_in_ready`` is low while either side is in reset.
-A reply in progress when the core is reset is ended with ``mgmt_out_last`` on a reply header of
-status 2, carrying the command's opcode and tag: the word already on ``mgmt_out_data`` is completed
-and the header follows it. Status 2 means the command may or may not have taken effect. A
+The reply of the outstanding command, unless its last word is already on ``mgmt_out_data``, is
+ended with ``mgmt_out_last`` on a reply header of status 2, carrying the command's opcode and tag:
+the word already on ``mgmt_out_data`` is completed and the header follows it. A command completed
+behind it runs after the reset. Status 2 means the command may or may not have taken effect. A
 management reset drops the reply of the command in progress; a transfer already issued to the
 slices still completes. The configuration master discards that reply and every command word
 queued before the reset, and the core side of the management FIFOs leaves reset only when the
@@ -770,7 +775,7 @@ Where requests meet
    * - more groups on distinct banks than ``EGRESS_ACCEPT``
      - ``EGRESS_ACCEPT`` granted, by age, then the rotating bank pointer
    * - release and enqueue for one ingress counter
-     - the release folds into the enqueue's write
+     - a waiting release folds into the enqueue's write; one of the same cycle opens a new entry
    * - release and enqueue on one ingress bank, other counter
      - the release waits; when urgent it takes the bank and the enqueue is denied "ingress busy"
    * - refund and release for one ingress counter
