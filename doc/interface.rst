@@ -29,11 +29,12 @@ Clocks and resets
      - management clock, 200 MHz, asynchronous to ``clk``
    * - ``rst_n``
      - top, slice
-     - core reset, active low. At the top it is asynchronous at the pin and synchronized into
-       ``clk``. The slice port is already synchronous to ``clk``.
+     - core reset, active low. At the top it is asynchronous at the pin, and two flip-flops on
+       ``clk`` synchronize both its edges. The slice port is synchronous to ``clk``.
    * - ``mgmt_rst_n``
      - top
-     - management reset, active low, asynchronous at the pin, synchronized into ``mgmt_clk``
+     - management reset, active low, asynchronous at the pin, both edges synchronized into
+       ``mgmt_clk`` by two flip-flops
    * - ``scan_en``
      - top, slice
      - scan shift enable, low in functional mode
@@ -213,9 +214,10 @@ slice's own; ``EW`` = 58 (egress half), ``RW`` = 19 (release half).
      - transfer finished (one-cycle pulse), with read data
 
 Egress half (``half``): ``[4:0]`` egress port within the owner, ``[7:5]`` queue, ``[9:8]``
-service pool, ``[20:10]`` length, ``[21]`` lossless (bit 36 of the request's ingress threshold word), ``[25:22]`` alpha code of the queue,
-``[41:26]`` queue minimum, ``[57:42]`` hard cap. Release half (``rhalf``): ``[4:0]`` egress port
-within the owner, ``[7:5]`` queue, ``[18:8]`` length. The owner field is egress port ``[12:10]``.
+service pool, ``[20:10]`` length, ``[21]`` lossless (bit 36 of the request's ingress threshold
+word), ``[25:22]`` alpha code of the queue, ``[41:26]`` queue minimum, ``[57:42]`` hard cap.
+Release half (``rhalf``): ``[4:0]`` egress port within the owner, ``[7:5]`` queue, ``[18:8]``
+length. The owner field is egress port ``[12:10]``.
 
 The top joins the slices without registers: ``xbar_enq_in_valid[s]`` of owner *o* is
 ``xbar_enq_valid`` of slice *s* when its owner field is *o*, and ``xbar_enq_in_data`` lane *s* is
@@ -366,9 +368,9 @@ queue). doc/bank_map.rst lists every entry.
      - ``[19:0]``
      - U, cells held by the queue
 
-Other bits are written as zero. Every sum in this document saturates at 2^20 - 1 and every
-difference at 0. A difference that saturates at 0 counts one underflow in the slice's status
-(one per counter update, however many fields saturate).
+Other bits are written as zero. Every sum in this document but the pool used count saturates at
+2^20 - 1 and every difference at 0. A difference that saturates at 0 counts one underflow in the
+slice's status (one per counter update, however many fields saturate).
 
 Admission
 ---------
@@ -436,7 +438,7 @@ Source pipeline
      - request and release registers
    * - 1
      - both threshold tables and one ingress bank capture the request's addresses; the release
-       enters the ingress coalescer and its half is registered at ``xbar_rel_*``
+       is offered to the ingress coalescer and its half is registered at ``xbar_rel_*``
    * - 2
      - ingress test and ingress write; the egress half is registered at ``xbar_enq_*`` only if
        the ingress test admits
@@ -446,7 +448,7 @@ Source pipeline
      - decision registered from ``xbar_rsp_in``; a packet that the egress test denied registers
        its refund
    * - 9
-     - the refund enters the ingress coalescer
+     - the refund is offered to the ingress coalescer
 
 ``dec_valid`` and ``dec_data`` therefore carry the decision for a request of cycle 0 in cycle 9,
 under every load.
@@ -455,8 +457,9 @@ The ingress bank that the request reads at edge 1 is fixed by the bank map and h
 A counter update reads at one edge and writes at the next, and a read at the edge where the same
 word is written returns the written value.
 
-The ingress coalescer holds 8 entries keyed by counter, each with one release sum R. Releases and refunds both enter with R = length. At each read edge every ingress bank serves
-one of these, in this order:
+The ingress coalescer holds 8 entries keyed by counter, each with one release sum R. Releases and
+refunds both enter with R = length. At each read edge every ingress bank serves one of these, in
+this order:
 
 1. the oldest coalescer entry on the bank, if that entry is urgent;
 2. the request's enqueue, on its own bank, with the coalescer entry of the same counter folded
@@ -469,6 +472,23 @@ more. A request whose bank is taken by an urgent entry is denied "ingress busy" 
 access. A request whose table slot is forced is denied "table busy" even when an urgent entry
 takes its ingress bank. A request denied "table busy" (below) has no ingress access either, and its bank serves
 case 3.
+
+Releases and refunds reach the coalescer through the source queue, which holds up to 12 inputs in
+arrival order. At each edge the waiting inputs, oldest first, then the edge's release, then its
+refund are offered to the coalescer, and at most two of them move in (Coalescer rules). Those that
+do not move wait in the queue. While the queue is empty a release therefore enters at edge 1 and
+a refund at edge 9.
+
+A refund can come back for any request that had an ingress access at one of the last eight read
+edges, since it is offered eight edges after that access. Let *q* be the number of inputs in the
+source queue and *a* the number of ingress accesses at the last eight read edges, both at the
+start of a request's read cycle. When *q* + *a* >= 10 the request is denied "ingress busy" and has
+no ingress access, whatever its bank. Below 10, *q* + *a* grows by at most two at an edge (a release
+and an access). From 10 up no request takes a bank, so every bank with an entry drains one, and
+the queue moves at least one input at every edge but one that starts with the coalescer full,
+which the edge after it no longer is. *q* + *a* therefore never exceeds 12 and the queue never
+overflows, so no release or refund is lost at the source. With the queue empty *a* is at most 8,
+so this rule denies nothing while the coalescer takes every input at once.
 
 Owner pipeline
 --------------
@@ -532,14 +552,15 @@ Coalescer rules
 
 Both coalescers follow the same rules.
 
-- Inputs of one edge are taken in a fixed order: at the source the release, then the refund; at
-  the owner the two queue heads in transfer order.
+- Inputs are offered in a fixed order: at the source the waiting inputs of the source queue, oldest
+  first, then the edge's release and refund; at the owner the two queue heads in transfer order.
+  At most two inputs move in at one edge, and an input is tried only if every earlier one moved.
 - An input adds to the entry with its key. If that entry leaves at the same edge, the input
   takes over its place as a new entry, and needs no free place. If there is no entry with its key,
   it opens a new entry in a free place. Later inputs of that edge with the same key add to the
   new entry.
 - An entry that leaves at an edge does not free its place for other inputs of that edge. An input
-  that needs a free place and finds none is lost, and the overflow status counts it.
+  that needs a free place and finds none does not move, and waits in its queue.
 - An entry's age is the number of edges since it opened: an entry opened at edge *t* has age 0
   in the next cycle and is urgent from the cycle that ends at edge *t* + 9. The oldest entry on a
   bank has the greatest age, ties broken by the lowest word address.
@@ -572,22 +593,21 @@ holding three and a burst of four fills its four places and loses the next relea
 ``model/release_bound.m`` finds no loss for any pattern within the bound, with any drains, folds and
 keys (doc/protocol_models.rst). How long a release waits at the owner is free.
 
-At the source a release and a refund can enter in one cycle, and with every request on one bank
-(the one-bank mix) refunds can outrun the drains. An input lost there is counted in status
-register 0.
-
 Pools
 -----
 
 Pools 0 to 3 are the service pools and pool 4 the headroom pool. The top holds each pool's size
-and used count (20 bits). The free count is size - used, or 0 when used >= size.
+(20 bits) and used count (21 bits). The free count is size - used, or 0 when used >= size.
 
 A slice registers the sum of its ingress pool changes of edge *c* in ``pool_delta`` at edge
 *c* + 1. The top adds the eight slices' deltas at *c* + 2, updates the used counts at *c* + 3
-(saturating at 0, which counts one pool underflow for every pool that saturates at that edge, and at 2^20 - 1), and every slice registers the
-free counts at *c* + 4. A test that ends at edge *t* uses the free counts registered at *t* - 1, so
-it sees every charge written at edge *t* - 5 or earlier and none later. A pool can therefore be
-overdrawn by the charges of its last five cycles: at most 8 slices x 5 cycles x 2047 cells.
+(saturating at 0, which counts one pool underflow for every pool that saturates at that edge), and
+every slice registers the free counts at *c* + 4. A test that ends at edge *t* uses the free counts
+registered at *t* - 1, so it sees every charge written at edge *t* - 5 or earlier and none later. A
+pool can therefore be overdrawn by the charges of its last five cycles: at most 8 slices x 5 cycles
+x 2047 cells, which is 81,880. The used count follows every charge above the size, and with any
+20-bit size it stays below 2^21 (1,048,575 + 81,880), so it never saturates high. It is therefore
+always the sum of the pool's cells in the ingress counters of three edges before.
 
 Configuration
 -------------
@@ -663,7 +683,8 @@ Further rules of the management channel:
 - A pool number of 5 or more is ignored by a size write and reads as size 0 and used 0, both with
   status 0.
 - A size write takes the size from bits ``[19:0]`` of its data word. Reply data words carry the
-  20-bit size and used counts and the 16-bit status value in their low bits, with zeros above.
+  20-bit size, the 21-bit used count and the 16-bit status value in their low bits, with zeros
+  above.
 - An ingress write with bit 27 set is loaded at the same edge in all eight slices.
 - ``mgmt_out_last`` is low whenever ``mgmt_out_valid`` is low.
 - Only one command is outstanding: once the next command is complete, ``mgmt_in_ready`` stays low
@@ -685,8 +706,9 @@ slice, so the eight copies never differ; in that slot a request for another addr
 
 ``cfg_done`` is a one-cycle pulse registered one edge after the slot that serves the transfer (one
 edge after the load edge for a status read or write), and ``cfg_rdata`` is valid with it and zero
-for a table write (a status write returns the count, as a read does). The next transfer to a slice starts only after that slice's ``cfg_done``. A write to the
-status registers changes nothing and completes with ``cfg_done``.
+for a table write (a status write returns the count, as a read does). The next transfer to a
+slice starts only after that slice's ``cfg_done``. A write to the status registers changes nothing
+and completes with ``cfg_done``.
 
 A pool size write takes effect at the edge at which the configuration master writes it.
 
@@ -705,7 +727,7 @@ at its load edge. Indexes 5 to 255 read 0 at both levels.
      - slice
      - top
    * - 0
-     - ingress coalescer overflows
+     - source queue overflows (none, see Source pipeline)
      - pool underflows
    * - 1
      - owner update-queue overflows
@@ -725,12 +747,20 @@ Reset and initialization
 
 A core reset clears every counter by a 64-cycle sweep of all banks, clears the pool used counts,
 the coalescers, every pipeline stage and the status registers, and keeps the threshold tables and
-the pool sizes. A pending threshold write is dropped and its reply carries status 2. Requests in
-flight get no decision. After the last edge with the slice's ``rst_n`` low, the sweep clears word *k* of every bank at
+the pool sizes. A pending threshold write is dropped and its reply carries status 2.
+
+The top's ``rst_n`` drives the slices' ``rst_n`` through its two-flop synchronizer, in both
+directions. If edge *c* is the first edge that samples the pin low, the slices' ``rst_n`` falls in
+cycle *c* + 2, so every slice is reset at edge *c* + 2 and at each later edge while it stays low,
+and ``dec_ready`` is low from cycle *c* + 3. Requests accepted in cycle *c* - 6 or later get no
+decision, including those of cycles *c* + 1 and *c* + 2, in which ``dec_ready`` is still high.
+After the last edge with the slice's ``rst_n`` low, the sweep clears word *k* of every bank at
 the (*k* + 1)-th following edge (*k* = 0 to 63), and ``dec_ready`` rises at the 64th.
-``dec_ready`` is low in reset and during the sweep, and rises in the same cycle in all slices; a request in that first cycle is accepted.
-Every slice is reset at the same edge, so a pending egress write is dropped in all eight copies
-and none of them changes.
+``dec_ready`` is low in reset and during the sweep, and rises in the same cycle in all slices; a
+request in that first cycle is accepted. Every slice is reset at the same edge, so a pending
+egress write is dropped in all eight copies and none of them changes. The management logic enters
+and leaves reset in the same way, at the second ``mgmt_clk`` edge after the first one that samples
+``mgmt_rst_n`` low or high.
 
 The counters start from zero after a core reset, so they can hold only packets admitted after it.
 The buffer manager must therefore discard every packet stored before the reset and must present
@@ -793,7 +823,8 @@ Where requests meet
    * - coalescer at its high mark
      - every bank with an entry drains one, ahead of groups
    * - source coalescer full
-     - the input is lost and counted
+     - the input waits in the source queue; requests are denied "ingress busy" while the queue and
+       the possible refunds reach 10
    * - owner coalescer full
      - queue heads wait; a release that finds its lane queue full is lost and counted
    * - core reset, then the first cycle of ``dec_ready``
