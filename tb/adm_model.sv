@@ -5,6 +5,7 @@ class adm_model;
   localparam int NSUB = 32;
   localparam int NVC = 64;
   localparam int SAT = 20'hFFFFF;
+  localparam int USED_MAX = 21'h1FFFFF;  // pool used counts are 21 bits and never saturate high
 
   int lag = 48;                         // model trails the design by this many cycles
   int egress_accept = 4;
@@ -84,6 +85,7 @@ class adm_model;
   // POOLS
   int pchg [RING][5];
   int used_after [RING][5];
+  int max_used [5];                     // largest used count of each pool since the last look
 
   // STATUS REGISTERS
   int st [8][5];
@@ -170,6 +172,7 @@ class adm_model;
     end
     for (int v = 0; v < NVC; v++) vc_act[v] = 0;
     for (int n = 0; n < 8; n++) pw_act[n] = 0;
+    for (int p = 0; p < 5; p++) max_used[p] = 0;
     for (int k = 0; k < RING; k++) begin
       log_enq[k] = 0;
       log_rel[k] = 0;
@@ -628,8 +631,12 @@ class adm_model;
           top_st = sat16(top_st + 1);
           saturated++;
         end
-        if (u > SAT) u = SAT;
+        // The used count follows every charge above the size; with a 20-bit size and at most
+        // 81,880 cells in flight it stays below 2^21, so it never saturates high.
+        if (u > USED_MAX)
+          fail($sformatf("model: pool %0d used count %0d at edge %0d does not fit 21 bits", p, u, e));
         used_after[ri(e)][p] = u;
+        if (u > max_used[p]) max_used[p] = u;
         pchg[ri(e + 1)][p] = 0;
       end
       if (saturated > 1) n_pool_uf_multi++;
