@@ -24,6 +24,8 @@ class adm_model;
   bit [7:0]  log_ready [RING];
   bit [7:0]  log_dv [RING];
   bit [15:0] log_dd [RING][8];
+  bit        log_pin_low [RING];        // the top's rst_n as sampled at each edge, low = 1
+  int        last_rst = -1;             // last edge at which the slices were reset
   int        last_cycle = -1;
   int        edge_done = -1;
   int        horizon_done = -1;
@@ -178,6 +180,7 @@ class adm_model;
       log_rel[k] = 0;
       log_ready[k] = 0;
       log_dv[k] = 0;
+      log_pin_low[k] = 1;               // both resets are asserted at power-up
     end
     for (int r = 0; r < 8; r++) n_reason[r] = 0;
     for (int r = 0; r < 4; r++) begin
@@ -316,6 +319,21 @@ class adm_model;
     last_cycle = k;
   endfunction
 
+  // CORE RESET TIMING
+  // The top's rst_n passes two flip-flops on clk for both of its edges, so the slices' rst_n in
+  // cycle k is the pin as sampled at edge k - 2. If edge c is the first edge that samples the pin
+  // low, every slice is reset at edge c + 2 and at each later edge while its rst_n stays low; after
+  // the last such edge L the sweep clears word k at edge L + k + 1 and dec_ready rises at edge
+  // L + 64. dec_ready is therefore low in cycle k exactly when a slice was reset at one of the 64
+  // edges k - 64 to k - 1, so it falls in cycle c + 3 and rises in cycle L + 65.
+  function void record_pin(int k, bit low);
+    log_pin_low[ri(k)] = low;
+  endfunction
+
+  function automatic bit slice_reset(int e);
+    return log_pin_low[ri(e - 2)];
+  endfunction
+
   function void advance();
     while (horizon_done < last_cycle - 8) begin
       horizon_done++;
@@ -412,7 +430,7 @@ class adm_model;
 
   // HORIZON: prune candidates with the decisions seen for slot t
   function void horizon_slot(int t);
-    bit reset_edge = (log_ready[ri(t + 1)] != 8'hFF);
+    bit reset_edge = slice_reset(t);    // a pending transfer is dropped only where the slices are reset
     for (int s = 0; s < NSUB; s++) begin
       if (!sb_act[s] || sb_settled[s]) continue;
       if (t <= sb_lo[s]) continue;
@@ -606,12 +624,21 @@ class adm_model;
   // MAIN PASS
   function void process_edge(int e);
     bit [7:0] next_ready = log_ready[ri(e + 1)];
+    bit ready_pred;
+
+    if (slice_reset(e)) last_rst = e;
+    ready_pred = (e - last_rst >= 64);
+    if (next_ready != (ready_pred ? 8'hFF : 8'h00))
+      fail($sformatf("cycle %0d: dec_ready %02h, model %02h (slices last reset at edge %0d)",
+                     e + 1, next_ready, ready_pred ? 8'hFF : 8'h00, last_rst));
 
     pool_writes(e);
-    if (next_ready != 8'hFF) begin
+    // In reset and through the sweep nothing is accepted and no decision comes out. A request
+    // accepted in the two cycles before the reset edge is registered and then lost at that edge.
+    if (!ready_pred) begin
       for (int i = 0; i < 8; i++)
         if (log_dv[ri(e + 1)][i])
-          fail($sformatf("cycle %0d pipe %0d: dec_valid high while dec_ready is low", e + 1, i));
+          fail($sformatf("cycle %0d pipe %0d: dec_valid high in reset or in the sweep", e + 1, i));
       clear_core();
       settle_subs(e);
       value_checks(e);
