@@ -37,6 +37,11 @@ class adm_traffic;
   bit [7:0]  nx_rv;
   bit [31:0] nx_rd [8];
   bit [7:0]  last_ready = 0;
+  // With c the first edge that samples the top's rst_n low (set by the bench at the pin's fall,
+  // -1 otherwise), dec_ready stays high in cycles c + 1 and c + 2 and falls in all eight pipelines
+  // in cycle c + 3. Requests accepted up to cycle c - 7 get their decisions, later ones none.
+  int        fall_c = -1;
+  int        fall_checks = 0;           // falls checked this run
 
   // packets in flight and admitted packets waiting for release
   bit [31:0] infl_data [8][$];
@@ -219,11 +224,28 @@ class adm_traffic;
 
     if (rdy != 8'h00 && rdy != 8'hFF)
       fail($sformatf("cycle %0d: dec_ready %02h differs between slices", cycle, rdy));
-    if (rdy == 0 && last_ready != 0)
+    if (fall_c >= 0) begin
+      if (cycle <= fall_c + 2 && rdy != 8'hFF)
+        fail($sformatf("cycle %0d (c + %0d, c = %0d the first edge that samples rst_n low): dec_ready %02h, expected ff until cycle c + 3",
+                       cycle, cycle - fall_c, fall_c, rdy));
+      if (cycle == fall_c + 3 && rdy != 8'h00)
+        fail($sformatf("cycle %0d (c + 3, c = %0d): dec_ready %02h, expected 00 in every pipeline", cycle, fall_c, rdy));
+    end
+    if (rdy == 0 && last_ready != 0) begin
       for (int i = 0; i < 8; i++) begin
+        if (fall_c >= 0)
+          foreach (infl_cycle[i][n])
+            if (infl_cycle[i][n] <= fall_c - 7)
+              fail($sformatf("cycle %0d pipe %0d: the request of cycle %0d (c - %0d, c = %0d) got no decision before the reset; requests up to c - 7 get theirs",
+                             cycle, i, infl_cycle[i][n], fall_c - infl_cycle[i][n], fall_c));
         infl_data[i].delete();
         infl_cycle[i].delete();
       end
+    end
+    if (fall_c >= 0 && cycle >= fall_c + 3) begin
+      fall_c = -1;
+      fall_checks++;
+    end
     last_ready = rdy;
 
     for (int i = 0; i < 8; i++)
@@ -382,6 +404,10 @@ module adm_tb;
 
   always @(posedge clk) posedges <= posedges + 1;
 
+  // The model derives the slices' reset edges from the pin as each edge samples it. The bench
+  // moves rst_n only between edges.
+  always @(posedge clk) model.record_pin(posedges, !rst_n);
+
   string test = "workload";
   int    seed = 1;
   int    errors = 0;
@@ -428,21 +454,78 @@ module adm_tb;
   bit        last_noted = 0;
   int        out_ready_pct = 100;
   int        mgmt_cycles = 0;
-  int        core_rst_low = 0;
-  int        mgmt_rst_low = 0;
-  bit        in_ready_seen_low = 0;
 
   realtime   mgmt_rise = 0;
 
-  always @(posedge mgmt_clk) mgmt_rise = $realtime;
+  // RESET TIMING ON THE MANAGEMENT SIDE
+  // mgmt_rst_n passes two flip-flops on mgmt_clk for both of its edges. With m the first mgmt_clk
+  // edge that samples it low, the management logic enters reset at edge m + 2, so mgmt_in_ready is
+  // low from cycle m + 3; with m' the first edge that samples it high, the logic leaves reset at
+  // edge m' + 2, so mgmt_in_ready stays low through cycle m' + 2 at least (the handshake with the
+  // core side may hold it longer). The counts below are of the edges that sampled the pin; these
+  // checks allow one edge either way for a pin that moves at an edge, and mgmt_reset_timing holds
+  // them to the edge.
+  int        mgmt_low_edges = 0;        // edges in a row that sampled mgmt_rst_n low
+  int        mgmt_high_edges = 0;       // edges in a row that sampled it high
+  bit        mgmt_was_reset = 0;        // a management reset took effect and has not yet been left
+  // A core reset reaches the management side through the core side of the management FIFOs. The
+  // core side is reset at edge c + 2, within three clk cycles of the pin's fall, and the
+  // management side is taken to see it as it sees its own pin, through two flip-flops and one more
+  // edge; the bench allows one clk cycle and half a mgmt_clk cycle (to the sampling negedge) more.
+  realtime   core_fall = 0;
+  // exact watch of one management reset (mgmt_reset_timing)
+  bit        mw_on = 0;
+  bit        mw_fall = 0;               // watching the entry (1) or the exit (0)
+  int        mw_edges = 0;              // edges since the pin moved; edge 1 is m (or m')
+  int        mw_first_high = -1;        // mgmt_in_ready first high after the exit, in cycles after m'
+  int        mw_errors = 0;
+
+  always @(posedge mgmt_clk) begin
+    mgmt_rise = $realtime;
+    if (mgmt_rst_n) begin
+      mgmt_high_edges++;
+      mgmt_low_edges = 0;
+      if (mgmt_high_edges >= 3) mgmt_was_reset = 0;
+    end else begin
+      mgmt_low_edges++;
+      mgmt_high_edges = 0;
+      if (mgmt_low_edges >= 3) mgmt_was_reset = 1;
+    end
+    if (mw_on) mw_edges++;
+  end
+
+  always @(negedge rst_n) core_fall = $realtime;
+
+  function void mgmt_fail(string msg);
+    mw_errors++;
+    fail(msg);
+  endfunction
 
   always @(negedge mgmt_clk) begin
     bit ready_next;
     mgmt_cycles++;
-    core_rst_low = rst_n ? 0 : core_rst_low + 1;
-    mgmt_rst_low = mgmt_rst_n ? 0 : mgmt_rst_low + 1;
-    if ((core_rst_low >= 3 || mgmt_rst_low >= 1) && mgmt_in_ready)
-      fail($sformatf("mgmt cycle %0d: mgmt_in_ready high while a reset is held", mgmt_cycles));
+    if (!rst_n && $realtime - core_fall >= 4 * clk_period + 3.5 * mgmt_period && mgmt_in_ready)
+      fail($sformatf("mgmt cycle %0d: mgmt_in_ready high %0.2f ns into a core reset", mgmt_cycles, $realtime - core_fall));
+    if (mgmt_low_edges >= 4 && mgmt_in_ready)
+      fail($sformatf("mgmt cycle %0d: mgmt_in_ready high with mgmt_rst_n sampled low at %0d edges", mgmt_cycles, mgmt_low_edges));
+    if (mgmt_was_reset && mgmt_rst_n && mgmt_high_edges <= 1 && mgmt_in_ready)
+      fail($sformatf("mgmt cycle %0d: mgmt_in_ready high %0d edges after mgmt_rst_n rose, before the management logic leaves reset",
+                     mgmt_cycles, mgmt_high_edges));
+    if (mw_on && mw_fall) begin
+      // cycle m + mw_edges: high through m + 2, low from m + 3
+      if (mw_edges >= 1 && mw_edges <= 2 && !mgmt_in_ready)
+        mgmt_fail($sformatf("mgmt cycle %0d (m + %0d, m the first mgmt_clk edge that samples mgmt_rst_n low): mgmt_in_ready low, expected high until cycle m + 3",
+                            mgmt_cycles, mw_edges));
+      if (mw_edges >= 3 && mgmt_in_ready)
+        mgmt_fail($sformatf("mgmt cycle %0d (m + %0d): mgmt_in_ready high, expected low from cycle m + 3", mgmt_cycles, mw_edges));
+    end
+    if (mw_on && !mw_fall) begin
+      // cycle m' + mw_edges: low through m' + 2
+      if (mw_edges <= 2 && mgmt_in_ready)
+        mgmt_fail($sformatf("mgmt cycle %0d (m' + %0d, m' the first mgmt_clk edge that samples mgmt_rst_n high): mgmt_in_ready high, expected low through cycle m' + 2",
+                            mgmt_cycles, mw_edges));
+      if (mgmt_in_ready && mw_first_high < 0) mw_first_high = mw_edges;
+    end
     if (mgmt_out_last && !mgmt_out_valid)
       fail($sformatf("mgmt cycle %0d: mgmt_out_last high without mgmt_out_valid", mgmt_cycles));
     if (word_taken) begin
@@ -683,20 +766,45 @@ module adm_tb;
   endtask
 
   // CORE RESET
-  // The buffer manager drops every packet stored before the reset. Only the run that breaks this
-  // rule on purpose keeps them.
-  task automatic core_reset(int hold, bit first_access, bit keep_packets = 0);
-    int n = 0;
-    #(clk_period * 0.3);
+  // The pin falls in a cycle after the bench's tick: just after the clk edge (where 0), just before
+  // the next one (1), or 0.2 of a cycle before it (2). The next edge to come is edge `posedges`, the
+  // first that samples the pin low (c); if dec_ready is high, the traffic class holds the fall to
+  // c + 3 and the decisions to the requests up to c - 7.
+  task automatic drop_core_pin(int where = 2);
+    if (where == 0) #(clk_period * 0.5 + 0.05);
+    else if (where == 1) #(clk_period * 0.5 - 0.05);
+    else #(clk_period * 0.3);
+    if (rst_n && b.last_ready == 8'hFF) b.fall_c = posedges;
     rst_n = 0;
+  endtask
+
+  // The buffer manager drops every packet stored before the reset. Only the run that breaks this
+  // rule on purpose keeps them. With cfg_slice >= 0 an ingress write to that slice is sent once the
+  // reset has closed the management channel, so it waits at the port and is taken when the channel
+  // opens again, while the slices sweep their banks; its reply must carry status 0.
+  task automatic core_reset(int hold, bit first_access, bit keep_packets = 0, int where = 2,
+                            int cfg_slice = -1, int cfg_addr = 0, bit [63:0] cfg_data = 0);
+    int n = 0;
+    int rise_c;
+    int lo, rc, id = -1, t = 0;
+    bit [31:0] w [$];
+    drop_core_pin(where);
     ticks(hold);
+    if (cfg_slice >= 0) begin
+      if (mgmt_in_ready)
+        fail($sformatf("core reset: mgmt_in_ready still high %0d cycles after rst_n fell", hold));
+      t = tag++;
+      push_words('{header(1, 0, cfg_slice, t, cfg_addr), cfg_data[31:0], cfg_data[63:32]});
+    end
     // decisions still come out until the reset has passed its synchronizer
     for (int o = 0; o < 8; o++)
       for (int x = 0; x < 256; x++) b.held[o][x] = 0;
     if (!keep_packets)
       for (int i = 0; i < 8; i++)
         for (int o = 0; o < 8; o++) b.store[i][o].delete();
+    // set at a negedge, so edge `posedges` is the first that samples the pin high (c')
     rst_n = 1;
+    rise_c = posedges;
     // requests wait at the ports through the sweep, so the first one is taken in the first ready cycle
     while (b.last_ready !== 8'hFF) begin
       if (first_access)
@@ -706,13 +814,32 @@ module adm_tb;
         end
       tick();
       n++;
+      if (cfg_slice >= 0 && id < 0 && lo_q.size() > 0) begin
+        lo = lo_q.pop_front();
+        id = model.new_xfer(0, cfg_slice, 0, cfg_addr, cfg_data, lo);
+      end
       if (n > 400) begin
         $display("BENCH FAIL dec_ready did not rise after reset");
         $finish;
       end
     end
-    if (n < 65 || n > 80) fail($sformatf("dec_ready rose %0d cycles after reset release, expected 65 to 80", n));
+    // the slices' rst_n rises in cycle c' + 2, the sweep's 64 edges follow the last edge with it low
+    // (c' + 1), and dec_ready rises at the 64th
+    if (n != 66)
+      fail($sformatf("dec_ready rose in cycle %0d, %0d cycles after the first edge that samples rst_n high, expected c' + 66",
+                     rise_c + n, n));
     if (first_access && b.pipe_requests[0] == 0) fail("no b.request taken in the first ready cycle");
+    if (cfg_slice >= 0) begin
+      if (id < 0) begin
+        wait_lo(lo);
+        id = model.new_xfer(0, cfg_slice, 0, cfg_addr, cfg_data, lo);
+      end
+      wait_reply(w, rc);
+      check_reply($sformatf("ingress write %02h waiting through a core reset", cfg_addr), w, 1, t, 0, 0);
+      model.xfer_reply(id, rc, w[0][1:0], 0);
+      $display("INFO core reset: ingress write taken at cycle %0d, %0d cycles after the first edge with rst_n high; reply at cycle %0d",
+               lo, lo - rise_c, rc);
+    end
   endtask
 
   // MANAGEMENT RESET
@@ -1337,6 +1464,62 @@ module adm_tb;
   endtask
 
   // RESETS
+  // Places the bench just before (early = 1) or just after the next mgmt_clk edge, within a cycle
+  // of clk, so that the pin moved there is sampled first by that edge or by the one after it.
+  task automatic near_mgmt_edge(bit early);
+    realtime r;
+    int guard = 0;
+    forever begin
+      tick();
+      r = mgmt_rise + mgmt_period - $realtime;
+      if (early ? (r > 0.2 && r < 1.1) : (r > 0.05 && r < 1.0)) break;
+      if (++guard > 1000) begin
+        $display("BENCH FAIL no place near a mgmt_clk edge");
+        $finish;
+      end
+    end
+    #(early ? r - 0.1 : r + 0.1);
+  endtask
+
+  // A management reset on an idle channel, its fall and its rise each placed just before or just
+  // after a mgmt_clk edge. mgmt_in_ready must stay high in cycles m + 1 and m + 2 and be low from
+  // m + 3, and stay low through m' + 2; a command that waits at the port is then answered.
+  task automatic mgmt_reset_timing(bit fall_before, bit rise_before, int hold);
+    int errors0 = mw_errors;
+    near_mgmt_edge(fall_before);
+    if (!mgmt_in_ready) fail("management reset timing: mgmt_in_ready low on the idle channel before the reset");
+    mw_fall = 1;
+    mw_edges = 0;
+    mw_on = 1;
+    mgmt_rst_n = 0;
+    mq.delete();
+    lo_q.delete();
+    rpl.delete();
+    rpl_cycle.delete();
+    word_taken = 0;
+    last_noted = 0;
+    ticks(hold);
+    near_mgmt_edge(rise_before);
+    mw_fall = 0;
+    mw_edges = 0;
+    mw_first_high = -1;
+    mgmt_rst_n = 1;
+    begin
+      int guard = 0;
+      while (mw_first_high < 0 && guard < 400) begin
+        tick();
+        guard++;
+      end
+    end
+    mw_on = 0;
+    $display("INFO management reset timing: fall %s a mgmt_clk edge, rise %s one; mgmt_in_ready high again in cycle m' + %0d, %0d errors",
+             fall_before ? "just before" : "just after", rise_before ? "just before" : "just after", mw_first_high,
+             mw_errors - errors0);
+    if (mw_first_high < 0) fail("management reset timing: mgmt_in_ready did not rise after the reset");
+    status_read(-1, 1);
+    pool_read(2);
+  endtask
+
   task automatic test_reset();
     int a = {5'd5, 3'd5};
     int underflows = 0;
@@ -1344,6 +1527,28 @@ module adm_tb;
     b.u_pools = 4;
     b.gen_mode = 1;
     ticks(400);
+
+    // Core resets in mid-traffic with the pin falling just after a clk edge and just before one.
+    // With c the first edge that samples it low, dec_ready stays high in cycles c + 1 and c + 2 and
+    // falls in every pipeline in cycle c + 3; the requests up to cycle c - 7 get their decisions,
+    // later ones (those of c + 1 and c + 2 included) none. Requests that wait at the ports are taken
+    // in the first ready cycle, and an ingress write that waits at the management port through the
+    // reset is taken while the slices sweep their banks, answered with status 0 and read back.
+    // Ingress words of group 3 are read by no traffic here.
+    for (int where = 0; where < 2; where++) begin
+      int checked = b.fall_checks;
+      int cfg = {5'(3 + where), 3'd3};
+      bit [63:0] word = {$urandom, $urandom};
+      b.pipe_requests[0] = 0;
+      core_reset(24, 1, 0, where, 2 + where, cfg, word);
+      if (b.fall_checks != checked + 1) fail("core reset in mid-traffic: the fall of dec_ready was not checked");
+      ticks(100);
+      table_read(0, 2 + where, cfg);
+      if (read_data !== word) fail($sformatf("ingress write through a core reset: slice %0d word %02h reads %016h, expected %016h",
+                                            2 + where, cfg, read_data, word));
+      status_read(-1, 0);
+      ticks(100);
+    end
 
     // core reset in mid-traffic; the packets stored before it are dropped
     b.pipe_requests[0] = 0;
@@ -1436,6 +1641,11 @@ module adm_tb;
     table_read(0, 6, a);
     ticks(30);
     hold_off(8'hFF, a, -1, 0);
+
+    // management resets placed at mgmt_clk edges, under traffic
+    mgmt_reset_timing(1, 0, 30);
+    mgmt_reset_timing(0, 1, 30);
+
     b.gen_requests = 0;
     ticks(20);
     b.gen_mode = 0;
@@ -1869,8 +2079,7 @@ module adm_tb;
     // lengths down to the four mgmt_clk cycles that a reset must be held.
     for (int n = 0; n < 7; n++) begin
       int gaps [7] = '{4, 9, 2, 6, 12, 0, 1};
-      #(clk_period * 0.3);
-      rst_n = 0;
+      drop_core_pin();
       ticks(20);
       rst_n = 1;
       ticks(gaps[n]);
@@ -1884,8 +2093,7 @@ module adm_tb;
     begin
       int shortest = int'($ceil((4.0 * mgmt_period + 0.3 * clk_period) / clk_period));
       for (int gap = 1; gap <= 16; gap++) begin
-        #(clk_period * 0.3);
-        rst_n = 0;
+        drop_core_pin();
         ticks(shortest);
         rst_n = 1;
         ticks(gap);
