@@ -2630,39 +2630,119 @@ module adm_tb;
     end
   endtask
 
-  // POOL SATURATION
-  // Pools 1 and 3 are sized at the 20-bit limit and overdrawn by the charges in flight, so their
-  // used counts saturate high. Releasing every packet then takes both below zero at one edge, the
-  // only way legal traffic reaches the pool underflow count. Slices 0 to 3 use pool 1 and slices
-  // 4 to 7 pool 3 with the same requests, each towards its own owner, so the two pools move alike.
-  task automatic pool_saturation();
-    int top0;
-    core_reset(24, 0);
-    pool_write(1, 20'hFFFFF);
-    pool_write(3, 20'hFFFFF);
-    for (int o = 0; o < 8; o++) begin
-      egr_word[o * 32 + 8] = make_egress(9, 9, 65535, 65535);
-      egr_write(o * 32 + 8, egr_word[o * 32 + 8]);
-    end
-    top0 = model.top_st;
-    for (int k = 0; k < 200; k++) begin
+  // POOL OVERDRAW NEAR 2^20
+  // All five pools are sized 1,048,575. Every ingress word has minimum 0, headroom limit 65,535,
+  // alpha code 10 and is lossless; every egress word has alpha code 10 on every queue, queue minimum
+  // 65,535 and cap 65,535. Every pipe charges pool 0 in every cycle with 2,045 to 2,047 cells,
+  // spread over all 256 ingress counters and, one half an owner a cycle so that no egress test
+  // denies, over every egress port and queue, with no release. Shared cells fill pool 0 and
+  // headroom cells then fill pool 4, each overdrawn by the charges of the five cycles that its
+  // free count trails, at most 8 x 5 x 2047 = 81,880 cells; the used count follows them past
+  // 2^20 - 1 and never saturates there. The packets of every third ingress counter (a third of
+  // them) are then released, the charging starts again, and finally every packet is released: the
+  // used counts return to 0 and the top counts no pool underflow. Each look reads every pool
+  // against the model and against the cells that the model's ingress counters hold in it.
+  localparam int OVER_SIZE = 20'hFFFFF;
+  localparam int OVER_MAX = 8 * 5 * 2047;
+
+  function automatic bit [31:0] overdraw_request(int i, int k);
+    int n = (k + 37 * i) % 256;                  // ingress counter: port n / 8, group n % 8
+    int e = (k / 8 + 29 * i) % 256;              // egress counter: port e % 32, queue e / 32
+    return b.request(n / 8, n % 8, ((i + k) % 8) * 32 + e % 32, e / 32, 0, b.rnd(2045, 2047));
+  endfunction
+
+  task automatic overdraw_charge(int cycles, ref int k);
+    for (int n = 0; n < cycles; n++) begin
       for (int i = 0; i < 8; i++) begin
         b.nx_ev[i] = 1;
-        b.nx_ed[i] = b.request(k % 8, 2 + (k / 8) % 4, i * 32 + 8, (k / 32) % 8, (i < 4) ? 1 : 3, 2047);
+        b.nx_ed[i] = overdraw_request(i, k);
       end
+      k++;
       tick();
     end
     ticks(12);
-    read_pools();
-    for (int k = 0; k < 200; k++) begin
-      for (int i = 0; i < 8; i++) void'(b.take_release(i, i, 8'hFF));
-      tick();
+  endtask
+
+  // over[p]: pool p must be overdrawn at this look (its read above the size)
+  task automatic overdraw_look(string when, bit [4:0] over, bit empty = 0);
+    int held [5];
+    int used [5];
+    ticks(model.lag + 4);
+    for (int p = 0; p < 5; p++) held[p] = 0;
+    for (int i = 0; i < 8; i++)
+      for (int a = 0; a < 256; a++) begin
+        held[model.ing_p[i][a]] += model.ing_s[i][a];
+        held[4] += model.ing_h[i][a];
+      end
+    for (int p = 0; p < 5; p++) begin
+      pool_read(p);
+      used[p] = read_used;
+      if (read_size != OVER_SIZE)
+        fail($sformatf("pool overdraw, %s: pool %0d size %0d, expected %0d", when, p, read_size, OVER_SIZE));
+      if (read_used != held[p])
+        fail($sformatf("pool overdraw, %s: pool %0d used %0d, but the ingress counters hold %0d cells in it", when, p, read_used, held[p]));
+      if (read_used > OVER_SIZE + OVER_MAX)
+        fail($sformatf("pool overdraw, %s: pool %0d used %0d, %0d cells over its size, more than %0d",
+                       when, p, read_used, read_used - OVER_SIZE, OVER_MAX));
+      if (empty && read_used != 0)
+        fail($sformatf("pool overdraw, %s: pool %0d used %0d, expected 0", when, p, read_used));
+      if (over[p] && read_used <= OVER_SIZE)
+        fail($sformatf("pool overdraw, %s: pool %0d used %0d, expected above its size %0d (the used count follows every charge)",
+                       when, p, read_used, OVER_SIZE));
+      if (model.max_used[p] > OVER_SIZE + OVER_MAX)
+        fail($sformatf("pool overdraw, %s: pool %0d reached %0d cells, %0d over its size, more than %0d",
+                       when, p, model.max_used[p], model.max_used[p] - OVER_SIZE, OVER_MAX));
     end
-    ticks(30);
+    $display("INFO pool overdraw, %s: used %0d/%0d/%0d/%0d/%0d; largest since the last look %0d in pool 0 (%0d over), %0d in pool 4 (%0d over)",
+             when, used[0], used[1], used[2], used[3], used[4], model.max_used[0], model.max_used[0] - OVER_SIZE,
+             model.max_used[4], model.max_used[4] - OVER_SIZE);
+    for (int p = 0; p < 5; p++) model.max_used[p] = 0;
+  endtask
+
+  task automatic pool_overdraw();
+    bit [255:0] all = '1;
+    int sizes [5] = '{OVER_SIZE, OVER_SIZE, OVER_SIZE, OVER_SIZE, OVER_SIZE};
+    int k = 0, released = 0, kept = 0;
+    bit [31:0] keep [8][8][$];
+    core_reset(24, 0);
+    for (int a = 0; a < 256; a++) begin
+      ing_word[a] = make_ingress(0, 65535, 10, 1);
+      egr_word[a] = make_egress(10, 10, 65535, 65535);
+    end
+    configure(sizes, all, all);
+    for (int p = 0; p < 5; p++) model.max_used[p] = 0;
+
+    overdraw_charge(900, k);
+    overdraw_look("after 900 cycles of charges", 5'b10001);
+
+    // the packets of every third ingress counter
+    for (int i = 0; i < 8; i++)
+      for (int o = 0; o < 8; o++) begin
+        bit [31:0] rel [$];
+        foreach (b.store[i][o][x]) begin
+          bit [31:0] r = b.store[i][o][x];
+          if ({r[4:0], r[15:13]} % 3 == 0) rel.push_back(r);
+          else keep[i][o].push_back(r);
+        end
+        released += rel.size();
+        kept += keep[i][o].size();
+        b.store[i][o] = rel;
+      end
+    release_spread(8'hFF);
+    for (int i = 0; i < 8; i++)
+      for (int o = 0; o < 8; o++) b.store[i][o] = keep[i][o];
+    $display("INFO pool overdraw: %0d packets released, %0d kept", released, kept);
+    if (released * 100 < 28 * (released + kept) || released * 100 > 40 * (released + kept))
+      fail($sformatf("pool overdraw: %0d of %0d packets released, not about a third", released, released + kept));
+    overdraw_look("after a third of the packets was released", 5'b00000);
+
+    overdraw_charge(600, k);
+    overdraw_look("after 600 more cycles of charges", 5'b10001);
+
+    release_spread(8'hFF);
+    overdraw_look("after every packet was released", 5'b00000, 1);
     status_read(-1, 0);
-    $display("INFO pool saturation: %0d pool underflows", model.top_st - top0);
-    if (read_value < top0 + 2) fail($sformatf("pool saturation: top status 0 reads %0d, expected at least %0d", read_value, top0 + 2));
-    read_pools();
+    if (read_value != 0) fail($sformatf("pool overdraw: the top counts %0d pool underflows, expected 0", read_value));
   endtask
 
   // CASES FROM FILES
@@ -2694,10 +2774,6 @@ module adm_tb;
       end
     end
     $fclose(fd);
-    // the counters of the pool saturation run
-    if (list == "tests/cases/cases.txt")
-      for (int a = 0; a < 64; a++)
-        if (a[2:0] >= 2 && a[2:0] <= 5) ing_used[a] = 1;
     fd = $fopen(list, "r");
     while (!$feof(fd)) begin
       bit [63:0] d;
@@ -2763,7 +2839,7 @@ module adm_tb;
     end
     $fclose(fd);
     ticks(30);
-    if (list == "tests/cases/cases.txt") pool_saturation();
+    if (list == "tests/cases/cases.txt") pool_overdraw();
 
     // the default list must keep reaching the coalescer corners it was written for
     $display("INFO cases: %0d owner folds, %0d with another entry on the bank, take-overs %0d/%0d at the source and %0d/%0d at the owner (all/full)",
@@ -2773,7 +2849,6 @@ module adm_tb;
       if (model.n_fold_drain_race == 0) fail("no owner fold met a waiting entry on its bank");
       if (model.n_takeover_full_ing == 0) fail("no take-over with the source coalescer full");
       if (model.n_takeover_full_egr == 0) fail("no take-over with the owner coalescer full");
-      if (model.n_pool_uf_multi == 0) fail("no edge with two pools saturating");
     end
   endtask
 
