@@ -50,6 +50,19 @@ class adm_model;
   int ic_open [8][8];
   int ic_r [8][8];
 
+  // SOURCE QUEUE IN FRONT OF THE INGRESS COALESCER, AND THE REFUND RESERVE
+  // Releases and refunds wait here, oldest first, until they move into the coalescer. A request
+  // is denied "ingress busy" when the inputs waiting here (q) and its slice's ingress accesses at
+  // the last eight read edges (a) reach SQ_RESERVE at the start of its read cycle.
+  localparam int SQ_DEPTH = 12;
+  localparam int SQ_RESERVE = 10;
+  int sq_n [8];
+  int sq_idx [8][SQ_DEPTH];
+  int sq_r [8][SQ_DEPTH];
+  bit ing_acc [RING][8];                // the request of this read edge had an ingress access
+  bit ic_full_takeover [8];             // the last edge ended with 8 entries after a take-over
+  bit ic_took_over [8];                 // an input took over a leaving entry's place at this edge
+
   // EGRESS COALESCER AND THE LANE UPDATE QUEUES IN FRONT OF IT
   bit ec_v [8][8];
   bit ec_leave [8][8];
@@ -152,6 +165,17 @@ class adm_model;
   int n_group_multi = 0;
   int n_urgent_ing = 0;
   int n_urgent_egr = 0;
+  int n_qa_busy = 0;                    // requests denied "ingress busy" by q + a >= 10
+  int n_qa_busy_slice [8];
+  int qa_max = 0;                       // largest q + a at the start of a read cycle with a request
+  int n_sq_wait = 0;                    // releases and refunds that did not move at the edge they came
+  int n_sq_full_wait = 0;               // edges at which an input waited with the coalescer full at the start
+  int n_sq_pair_wait = 0;               // edges at which an input waited because two had moved
+  int n_sq_held = 0;                    // edges that end with the source queue holding inputs
+  int sq_max = 0;                       // most inputs in one source queue at the end of an edge
+  int n_full_takeover_wait = 0;         // a take-over left 8 entries, and at the next edge an input with a new key waited
+  int n_full_takeover_rel = 0;          // ... and that input was the edge's release, with no input ahead of it
+  int n_sq_overflow = 0;                // inputs lost to a full source queue (the rule says none)
 
   function new();
     for (int i = 0; i < 8; i++)
@@ -176,7 +200,10 @@ class adm_model;
       log_ready[k] = 0;
       log_dv[k] = 0;
     end
-    for (int r = 0; r < 8; r++) n_reason[r] = 0;
+    for (int r = 0; r < 8; r++) begin
+      n_reason[r] = 0;
+      n_qa_busy_slice[r] = 0;
+    end
     for (int r = 0; r < 4; r++) begin
       n_iclass[r] = 0;
       n_eclass[r] = 0;
@@ -247,6 +274,9 @@ class adm_model;
         ic_v[i][n] = 0;
         ic_leave[i][n] = 0;
       end
+      sq_n[i] = 0;
+      ic_full_takeover[i] = 0;
+      ic_took_over[i] = 0;
       for (int n = 0; n < 8; n++) begin
         ec_v[i][n] = 0;
         ec_leave[i][n] = 0;
@@ -268,6 +298,7 @@ class adm_model;
         rq_v[k][i] = 0;
         rq_refund[k][i] = 0;
         rl_v[k][i] = 0;
+        ing_acc[k][i] = 0;
         for (int s = 0; s < 8; s++) begin
           ar_v[k][i][s] = 0;
           ar_wait[k][i][s] = 0;
@@ -667,7 +698,13 @@ class adm_model;
     int req_bank = -1;
     int req_idx = 0;
     int occ = 0;
+    int q = sq_n[i];
+    int a = 0;
     bit [63:0] iw, ew;
+
+    // the refund reserve: inputs waiting at the source and the refunds that may still come
+    for (int k = 1; k <= 8; k++) a += ing_acc[ri(e - k)][i];
+    ing_acc[ri(e)][i] = 0;
 
     amb_sub = -1;
     if (req) begin
@@ -675,8 +712,15 @@ class adm_model;
       int eaddr = d[12:5];
       int n;
       tb = table_busy(i, e);
+      if (!tb && q + a > qa_max) qa_max = q + a;
       if (tb) begin
         rq_reason[x][i] = 3;
+      end else if (q + a >= SQ_RESERVE) begin
+        // denied whatever its bank, with no ingress access; a forced table slot still says "table busy"
+        rq_reason[x][i] = 2;
+        n_qa_busy++;
+        n_qa_busy_slice[i]++;
+        if (debug) $display("MODEL edge %0d slice %0d: request denied by the refund reserve, q %0d a %0d", e, i, q, a);
       end else begin
         req_idx = counter_index(d[4:0], d[15:13]);
         req_bank = req_idx / 64;
@@ -732,26 +776,87 @@ class adm_model;
         for (int n = 0; n < 8; n++)
           if (ic_v[i][n] && ic_idx[i][n] == req_idx) fold = n;
         if (fold >= 0) n_fold_ing++;
+        ing_acc[ri(e)][i] = 1;
         ingress_enqueue(i, e, fold, d, iw, ew);
       end else if (old >= 0) begin
         ingress_update(i, e, old, -1, 0, 0);
       end
     end
 
-    // coalescer inputs: release, then refund, both as a release of their length
-    if (rl_v[ri(e - 1)][i]) begin
-      bit [31:0] r = rl_data[ri(e - 1)][i];
-      ing_input(i, e, counter_index(r[4:0], r[15:13]), r[31:21]);
-    end
-    if (rq_refund[ri(e - 9)][i]) begin
-      bit [31:0] r = rq_data[ri(e - 9)][i];
-      ing_input(i, e, counter_index(r[4:0], r[15:13]), r[31:21]);
-    end
-    for (int n = 0; n < 8; n++)
-      if (ic_leave[i][n]) begin
-        ic_v[i][n] = 0;
-        ic_leave[i][n] = 0;
+    // coalescer inputs through the source queue: the waiting inputs oldest first, then the
+    // release, then the refund, both as a release of their length. At most two move in, and an
+    // input is tried only if every earlier one moved; the others wait in the queue.
+    begin
+      int in_idx [SQ_DEPTH + 2];
+      int in_r [SQ_DEPTH + 2];
+      int n_in = 0, n_new = 0, moved = 0, used = 0;
+      bit full_takeover = ic_full_takeover[i];
+      for (int n = 0; n < 8; n++) used += ic_v[i][n];
+      for (int k = 0; k < sq_n[i]; k++) begin
+        in_idx[n_in] = sq_idx[i][k];
+        in_r[n_in] = sq_r[i][k];
+        n_in++;
       end
+      if (rl_v[ri(e - 1)][i]) begin
+        bit [31:0] r = rl_data[ri(e - 1)][i];
+        in_idx[n_in] = counter_index(r[4:0], r[15:13]);
+        in_r[n_in] = r[31:21];
+        n_in++;
+        n_new++;
+      end
+      if (rq_refund[ri(e - 9)][i]) begin
+        bit [31:0] r = rq_data[ri(e - 9)][i];
+        in_idx[n_in] = counter_index(r[4:0], r[15:13]);
+        in_r[n_in] = r[31:21];
+        n_in++;
+        n_new++;
+      end
+      ic_full_takeover[i] = 0;
+      while (moved < n_in && moved < 2) begin
+        if (!ing_input(i, e, in_idx[moved], in_r[moved])) begin
+          // the input needs a free place and finds none
+          if (used == 8) n_sq_full_wait++;
+          if (full_takeover) begin
+            n_full_takeover_wait++;
+            if (moved == sq_n[i] && rl_v[ri(e - 1)][i]) n_full_takeover_rel++;
+          end
+          if (debug)
+            $display("MODEL edge %0d slice %0d: input %0d waits, %0d places in use at the start, %0d inputs offered",
+                     e, i, in_idx[moved], used, n_in);
+          break;
+        end
+        moved++;
+      end
+      if (moved == 2 && n_in > 2) n_sq_pair_wait++;
+      if (n_in - moved > n_new) n_sq_wait += n_new;
+      else n_sq_wait += n_in - moved;
+      sq_n[i] = 0;
+      for (int k = moved; k < n_in; k++) begin
+        if (sq_n[i] == SQ_DEPTH) begin
+          // not reachable under the refund reserve; counted in status register 0
+          fail($sformatf("model: slice %0d source queue overflows at edge %0d, against the specification", i, e));
+          n_sq_overflow++;
+          st[i][0] = sat16(st[i][0] + 1);
+          continue;
+        end
+        sq_idx[i][sq_n[i]] = in_idx[k];
+        sq_r[i][sq_n[i]] = in_r[k];
+        sq_n[i]++;
+      end
+      if (sq_n[i] > 0) n_sq_held++;
+      if (sq_n[i] > sq_max) sq_max = sq_n[i];
+    end
+    begin
+      int left = 0;
+      for (int n = 0; n < 8; n++)
+        if (ic_leave[i][n]) begin
+          ic_v[i][n] = 0;
+          ic_leave[i][n] = 0;
+        end
+      for (int n = 0; n < 8; n++) left += ic_v[i][n];
+      ic_full_takeover[i] = (left == 8) && ic_took_over[i];
+      ic_took_over[i] = 0;
+    end
   endfunction
 
   function automatic bit ing_older(int i, int a, int b);
@@ -883,19 +988,17 @@ class adm_model;
     if (uf) st[i][2] = sat16(st[i][2] + 1);
   endfunction
 
-  // an input whose entry leaves at this edge takes over its place as a new entry
-  function void ing_input(int i, int e, int idx, int r);
+  // An input adds to the entry with its key; one whose entry leaves at this edge takes over its
+  // place as a new entry. Otherwise it opens a new entry in a free place, and with none free it
+  // does not move (returns 0).
+  function automatic bit ing_input(int i, int e, int idx, int r);
     int n = -1;
     for (int k = 0; k < 8; k++)
       if (ic_v[i][k] && ic_idx[i][k] == idx) n = k;
     if (n < 0) begin
       for (int k = 0; k < 8; k++)
         if (!ic_v[i][k] && n < 0) n = k;
-      if (n < 0) begin
-        if (debug) $display("MODEL edge %0d slice %0d: ingress input %0d lost", e, i, idx);
-        st[i][0] = sat16(st[i][0] + 1);
-        return;
-      end
+      if (n < 0) return 0;
     end
     if (ic_leave[i][n] || !ic_v[i][n]) begin
       if (ic_leave[i][n]) begin
@@ -903,6 +1006,7 @@ class adm_model;
         used = 0;
         for (int k = 0; k < 8; k++) used += ic_v[i][k];
         n_takeover_ing++;
+        ic_took_over[i] = 1;
         if (used == 8) n_takeover_full_ing++;
         if (debug)
           $display("MODEL edge %0d slice %0d: input takes over the place of leaving ingress entry %0d, %0d places in use",
@@ -915,6 +1019,7 @@ class adm_model;
       ic_r[i][n] = 0;
     end
     ic_r[i][n] = sadd(ic_r[i][n], r);
+    return 1;
   endfunction
 
   // OWNER SIDE OF SLICE o AT READ EDGE e
