@@ -2561,9 +2561,12 @@ module adm_tb;
     $display("INFO cases: %0d owner folds, %0d with another entry on the bank, take-overs %0d/%0d at the source and %0d/%0d at the owner (all/full)",
              model.n_fold_egr, model.n_fold_drain_race, model.n_takeover_ing, model.n_takeover_full_ing,
              model.n_takeover_egr, model.n_takeover_full_egr);
+    $display("INFO cases: at the source %0d inputs waited with the coalescer full, %0d of them after a take-over had left it full",
+             model.n_sq_full_wait, model.n_full_takeover_wait);
     if (list == "tests/cases/cases.txt") begin
       if (model.n_fold_drain_race == 0) fail("no owner fold met a waiting entry on its bank");
       if (model.n_takeover_full_ing == 0) fail("no take-over with the source coalescer full");
+      if (model.n_full_takeover_wait == 0) fail("no input with a new key waited after a take-over left the source coalescer full");
       if (model.n_takeover_full_egr == 0) fail("no take-over with the owner coalescer full");
       if (model.n_pool_uf_multi == 0) fail("no edge with two pools saturating");
     end
