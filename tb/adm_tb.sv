@@ -2381,7 +2381,9 @@ module adm_tb;
     end
     ticks(20);
     status_read(0, 0);
-    $display("INFO source churn: %0d take-overs with the source coalescer full, %0d inputs lost", model.n_takeover_full_ing, read_value);
+    $display("INFO source churn: %0d take-overs with the source coalescer full, %0d inputs waited in the source queue, %0d queue overflows",
+             model.n_takeover_full_ing, model.n_sq_wait, read_value);
+    if (read_value != 0) fail($sformatf("source churn: slice 0 status 0 reads %0d source queue overflows, expected 0", read_value));
     release_all(8'hFF);
     ticks(20);
   endtask
@@ -2617,6 +2619,8 @@ module adm_tb;
       fail("model still holds open transfers or reads at the end");
       model.report_open();
     end
+    $display("INFO %s: source queues: %0d requests denied by q + a >= 10, %0d inputs waited, at most %0d at once, %0d lost",
+             test, model.n_qa_busy, model.n_sq_wait, model.sq_max, model.n_sq_overflow);
     $display("INFO %s: %0d decisions, %0d admitted, reasons %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d, cycles %0d",
              test, model.n_dec, model.n_admit, model.n_reason[0], model.n_reason[1], model.n_reason[2],
              model.n_reason[3], model.n_reason[4], model.n_reason[5], model.n_reason[6], model.n_reason[7], cycle);
