@@ -57,6 +57,9 @@ class adm_traffic;
   int        pipe_requests [8];
   bit [15:0] last_dec [8];
   bit        dec_seen [8];              // a decision came since the last look
+  bit        log_decisions = 0;         // keep every decision, with its request, for a later look
+  bit [15:0] dec_log [8][$];
+  bit [31:0] dec_req [8][$];
 
   // Cells admitted minus cells released, by owner and egress counter. An admitted packet was
   // tested against the cap with at least this count, so cap_check holds it to the cap.
@@ -242,6 +245,10 @@ class adm_traffic;
                            cycle, i, cycle - c, c, latency));
           last_dec[i] = d;
           dec_seen[i] = 1;
+          if (log_decisions) begin
+            dec_log[i].push_back(d);
+            dec_req[i].push_back(req);
+          end
           if (d[0]) begin
             int x = queue_index(req);
             store[i][req[12:10]].push_back(req);
@@ -2388,6 +2395,353 @@ module adm_tb;
     ticks(20);
   endtask
 
+  // ONE INGRESS BANK AT THE SOURCE (doc/interface.rst, Source pipeline and Coalescer rules)
+  // Releases and refunds reach the ingress coalescer through the source queue, and no release or
+  // refund may be lost there. Every ingress word that these parts read has a minimum reservation
+  // of 65,535, no headroom, alpha code 0 and is lossy, so every charge is a minimum one. Owner 1
+  // (egress ports 32 to 63) has a hard cap of 0 and denies every half "egress cap", so the source
+  // refunds it. The ports of the admitted packets (0 to 7 of owner 2, 0 to 3 of owners 0 and 3 to
+  // 7) have a hard cap of 65,535 and queue minimum 0, and every pool holds 948,575 cells.
+  // The bench cannot read a counter, so a probe reads its U: the traffic holds only pool 0 cells,
+  // and a one-cell probe for pool 1 is denied "ingress limit" while U > 0. With U = 0 it passes the
+  // ingress test, is denied at owner 1 and refunds its cell.
+  localparam int OB_POOL = 948575;
+  localparam int OB_REFUND_OWNER = 1;
+  bit one_bank_ready = 0;
+  int mix_pct = 100;                     // request rate of the random parts at each pipe, in percent
+  // +source_quiet moves the releases of the trains past their refunds and cuts the request rate
+  // of the random parts to a quarter, so that no input needs to wait: the checks that the parts
+  // reach their corners must then fail
+  int release_at = 40;                   // first release cycle of the trains
+
+  task automatic one_bank_tables();
+    bit [255:0] ing_used = 0, egr_used = 0;
+    int sizes [5] = '{OB_POOL, OB_POOL, OB_POOL, OB_POOL, OB_POOL};
+    // counters, coalescers, source queues and status registers start clear
+    core_reset(24, 0);
+    if (one_bank_ready) return;
+    for (int a = 0; a < 256; a++) begin
+      // the words of ingress bank 0 at every port, and every word of ports 0 to 3
+      if (((a[7:3] ^ a[2:0]) & 3) == 0 || a[7:3] < 4) begin
+        ing_word[a] = make_ingress(65535, 0, 0, 0);
+        ing_used[a] = 1;
+      end
+      if (a[7:5] == OB_REFUND_OWNER) begin
+        egr_word[a] = make_egress(0, 15, 0, 0);
+        egr_used[a] = 1;
+      end else if (a[4:0] < ((a[7:5] == 2) ? 8 : 4)) begin
+        egr_word[a] = make_egress(0, 10, 0, 65535);
+        egr_used[a] = 1;
+      end
+    end
+    configure(sizes, ing_used, egr_used);
+    one_bank_ready = 1;
+  endtask
+
+  function automatic int bank0_word(int port, int upper);
+    return port * 8 + (port & 3) + 4 * upper;
+  endfunction
+
+  // One-cell probes for pool 1 towards owner 1, one counter every other cycle on the pipes of the
+  // mask. Each must pass the ingress test, which it does only on a counter with U = 0.
+  task automatic probe_zero(string what, bit [7:0] pipes, int addrs [$]);
+    int bad = 0;
+    for (int i = 0; i < 8; i++) begin
+      b.dec_log[i].delete();
+      b.dec_req[i].delete();
+    end
+    b.log_decisions = 1;
+    foreach (addrs[n]) begin
+      for (int i = 0; i < 8; i++)
+        if (pipes[i]) begin
+          b.nx_ev[i] = 1;
+          b.nx_ed[i] = b.request(addrs[n] / 8, addrs[n] % 8, OB_REFUND_OWNER * 32 + addrs[n] / 8, 1, 1, 1);
+        end
+      tick();
+      tick();
+    end
+    ticks(12);
+    b.log_decisions = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (!pipes[i]) continue;
+      if (b.dec_log[i].size() != addrs.size())
+        fail($sformatf("%s: pipe %0d gave %0d decisions to %0d probes", what, i, b.dec_log[i].size(), addrs.size()));
+      for (int n = 0; n < b.dec_log[i].size(); n++) begin
+        bit [15:0] d = b.dec_log[i][n];
+        bit [31:0] r = b.dec_req[i][n];
+        if (d[8:6] < 4) begin
+          string why = "with no ingress test";
+          if (d[8:6] == 1) why = "so U > 0";
+          bad++;
+          if (bad <= 10)
+            fail($sformatf("%s: pipe %0d, probe of ingress counter (port %0d, group %0d) after every packet was released gives %04h, %s",
+                           what, i, r[4:0], r[15:13], d, why));
+        end
+      end
+    end
+    $display("INFO %s: %0d ingress counters probed on pipes %02h, %0d probes not at zero", what, addrs.size(), pipes, bad);
+  endtask
+
+  // The one-bank case: pipeline 0 alone, every input on ingress bank 0. Sixteen packets are
+  // admitted in cycles 0 to 15 and released one a cycle in cycles 40 to 55, while every cycle from
+  // 40 to 79 sends a packet to owner 1 that its cap denies, so each one that had an ingress access
+  // is refunded. From six entries on the bank drains one entry an edge, releases and refunds come
+  // two an edge, and from edge 50 on they wait in the source queue; before the queue the refunds of
+  // the requests of cycles 41 to 45 were lost, and their counters kept a cell each.
+  task automatic one_bank_refunds();
+    bit [31:0] first [16];
+    int wait0, held0;
+    int addrs [$];
+    one_bank_tables();
+    wait0 = model.n_sq_wait;
+    held0 = model.n_sq_held;
+    for (int t = 0; t < ((release_at + 16 > 80) ? release_at + 16 : 80); t++) begin
+      if (t < 16) begin
+        int p = t / 2;
+        first[t] = b.request(p, (p & 3) + 4 * (t % 2), 64 + p, 0, 0, 1);
+        b.nx_ev[0] = 1;
+        b.nx_ed[0] = first[t];
+      end else if (t >= 40 && t < 80) begin
+        int k = t - 40;
+        int port = 8 + k % 24;
+        b.nx_ev[0] = 1;
+        b.nx_ed[0] = b.request(port, (port & 3) + ((k >= 24) ? 4 : 0), 32 + port, 1, 0, 1);
+      end
+      if (t >= release_at && t < release_at + 16) b.release_now(0, first[t - release_at]);
+      tick();
+    end
+    ticks(40);
+    status_read(0, 0);
+    if (read_value != 0)
+      fail($sformatf("one-bank refunds: slice 0 status 0 reads %0d source queue overflows, expected 0", read_value));
+    for (int p = 0; p < 32; p++)
+      for (int u = 0; u < 2; u++) addrs.push_back(bank0_word(p, u));
+    probe_zero("one-bank refunds", 8'h01, addrs);
+    ticks(model.lag);
+    $display("INFO one-bank refunds: %0d inputs waited in the source queue, %0d edges ended with inputs waiting",
+             model.n_sq_wait - wait0, model.n_sq_held - held0);
+    if (model.n_sq_wait == wait0) fail("one-bank refunds: no release or refund waited in the source queue");
+  endtask
+
+  // Random rounds at every pipe, each slice on its own. A round picks 8 to 20 counters of ingress
+  // bank 0 for each pipe, admits 8 to 24 packets on them, waits 0 to 20 cycles, and then runs 30 to
+  // 70 cycles in which each pipe sends a request on its counters in mix_pct percent of the cycles,
+  // refund_pct percent of them towards owner 1 and refunded, and releases one packet a cycle that
+  // it holds. Releases go out at most one to an owner a cycle, so they keep the release bound.
+  // With spells set, each pipe in that part alternates spells of 4 to 10 cycles on its bank-0
+  // counters with spells of 8 to 14 cycles on the other banks of ports 0 to 3. Those requests are
+  // admitted towards owner 0, whose packets are held to the end of the part, so the other banks
+  // stay free and every such request has an ingress access, while the releases and the refunds of
+  // the bank-0 spells fill the coalescer.
+  localparam int HOLD_OWNER = 0;
+
+  // kind 0: admitted at owners 2 to 7; 1: refunded by owner 1; 2: admitted at owner 0 and held
+  function automatic bit [31:0] mix_request(int a, int kind);
+    int o = HOLD_OWNER;
+    if (kind == 1) o = OB_REFUND_OWNER;
+    if (kind == 0) o = b.rnd(2, 7);
+    return b.request(a / 8, a % 8, o * 32 + b.rnd(0, (o == 2) ? 7 : 3), b.rnd(0, 7), 0, b.rnd(1, 20));
+  endfunction
+
+  // one stored packet for each pipe that holds one, none for owner 0, no two to one owner
+  function automatic void mix_releases(int t);
+    bit [7:0] taken = 0;
+    taken[HOLD_OWNER] = 1;
+    for (int m = 0; m < 8; m++) begin
+      int i = (m + t) % 8;
+      for (int k = 0; k < 8; k++) begin
+        int o = (i + t + k) % 8;
+        if (!taken[o] && b.store[i][o].size() > 0) begin
+          void'(b.take_release(i, o, 8'hFF));
+          taken[o] = 1;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // a random order of the 64 counters of ingress bank 0
+  typedef int int_queue [$];
+
+  function automatic int_queue bank0_shuffle();
+    int keys [$];
+    for (int p = 0; p < 32; p++)
+      for (int u = 0; u < 2; u++) keys.push_back(bank0_word(p, u));
+    keys.shuffle();
+    return keys;
+  endfunction
+
+  task automatic source_rounds(int rounds, int refund_pct, bit spells);
+    int others [$];
+    for (int a = 0; a < 32; a++)
+      if (((a[7:3] ^ a[2:0]) & 3) != 0) others.push_back(a);
+    for (int r = 0; r < rounds; r++) begin
+      int keys [8][$];
+      int spell [8];
+      bit away [8];
+      int fill = b.rnd(8, 24), gap = b.rnd(0, 20), mix = b.rnd(30, 70);
+      for (int i = 0; i < 8; i++) begin
+        int n = b.rnd(8, 20);
+        keys[i] = bank0_shuffle();
+        while (keys[i].size() > n) void'(keys[i].pop_back());
+        spell[i] = b.rnd(4, 10);
+        away[i] = 0;
+      end
+      for (int t = 0; t < fill; t++) begin
+        for (int i = 0; i < 8; i++) begin
+          b.nx_ev[i] = 1;
+          b.nx_ed[i] = mix_request(keys[i][b.rnd(0, keys[i].size() - 1)], 0);
+        end
+        tick();
+      end
+      ticks(gap);
+      for (int t = 0; t < mix; t++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (spells) begin
+            spell[i]--;
+            if (spell[i] == 0) begin
+              away[i] = !away[i];
+              spell[i] = away[i] ? b.rnd(8, 14) : b.rnd(4, 10);
+            end
+          end
+          if (b.rnd(1, 100) <= mix_pct) begin
+            b.nx_ev[i] = 1;
+            if (away[i]) b.nx_ed[i] = mix_request(others[b.rnd(0, others.size() - 1)], 2);
+            else b.nx_ed[i] = mix_request(keys[i][b.rnd(0, keys[i].size() - 1)], (b.rnd(1, 100) <= refund_pct) ? 1 : 0);
+          end
+        end
+        mix_releases(t);
+        tick();
+      end
+    end
+    ticks(12);
+    release_all(8'hFF);
+    ticks(40);
+  endtask
+
+  // The timeline of the one-bank case at pipes 0 and 2 to 7, on counters of ingress bank 0 drawn
+  // at random for each pipe: 16 packets admitted in cycles 0 to 15 and released in cycles 40 to 55,
+  // and a packet refunded by owner 1 in each cycle from 40 to 79. The admitted packets of the seven
+  // pipes go to seven owners, a different one for each pipe in every cycle, so that no owner gets
+  // two releases a cycle.
+  // Mode 1 (twin): packet 9 is on the counter of packet 3. Its release comes at the edge at which
+  // the entry of packet 3 drains from 7 entries and takes over its place, and the refund of that
+  // edge fills the last free place. The next cycle starts with 8 entries, and the release of packet
+  // 10, a new key, must wait; before the source queue it was lost.
+  // Mode 2 (reserve): from cycle 45, 46 or 47 on, drawn for each pipe, the requests ask for the
+  // other banks of ports 0 to 3 and are admitted at owner 0, which holds them to the end. Bank 0
+  // drains one entry an edge, the releases and the refunds of cycles 40 to 46 come two an edge,
+  // and the requests on the empty banks keep their ingress accesses, so q + a reaches 10 near
+  // cycle 51 and the reserve denies requests.
+  task automatic refund_train(int mode);
+    int owners [7] = '{0, 2, 3, 4, 5, 6, 7};
+    int keys [8][$];
+    int others [$];
+    int turn [8];
+    bit [31:0] first [8][16];
+    for (int a = 0; a < 32; a++)
+      if (((a[7:3] ^ a[2:0]) & 3) != 0) others.push_back(a);
+    for (int i = 0; i < 8; i++) begin
+      keys[i] = bank0_shuffle();
+      turn[i] = (mode == 2) ? b.rnd(45, 47) : 80;
+    end
+    for (int t = 0; t < ((release_at + 16 > 80) ? release_at + 16 : 80); t++) begin
+      for (int i = 0; i < 8; i++) begin
+        int n = (i == 0) ? 0 : i - 1;
+        if (i == 1) continue;              // seven pipes for the seven owners that admit
+        if (t < 16) begin
+          int o = owners[(n + t) % 7];
+          int a = keys[i][(mode == 1 && t == 9) ? 3 : t];
+          first[i][t] = b.request(a / 8, a % 8, o * 32 + b.rnd(0, 3), b.rnd(0, 7), 0, b.rnd(1, 20));
+          b.nx_ev[i] = 1;
+          b.nx_ed[i] = first[i][t];
+        end else if (t >= turn[i] && t < 80) begin
+          b.nx_ev[i] = 1;
+          b.nx_ed[i] = mix_request(others[b.rnd(0, others.size() - 1)], 2);
+        end else if (t >= 40 && t < 80) begin
+          b.nx_ev[i] = 1;
+          b.nx_ed[i] = mix_request(keys[i][16 + (t - 40)], 1);
+        end
+        if (t >= release_at && t < release_at + 16) b.release_now(i, first[i][t - release_at]);
+      end
+      tick();
+    end
+    ticks(60);
+  endtask
+
+  // every ingress counter of bank 0, and with others every counter of ports 0 to 3
+  function automatic void zero_list(ref int addrs [$], input bit others);
+    addrs.delete();
+    for (int p = 0; p < 32; p++)
+      for (int u = 0; u < 2; u++) addrs.push_back(bank0_word(p, u));
+    if (others)
+      for (int a = 0; a < 32; a++)
+        if (((a[7:3] ^ a[2:0]) & 3) != 0) addrs.push_back(a);
+  endfunction
+
+  task automatic status0_all(string what);
+    for (int i = 0; i < 8; i++) begin
+      status_read(i, 0);
+      if (read_value != 0)
+        fail($sformatf("%s: slice %0d status 0 reads %0d source queue overflows, expected 0", what, i, read_value));
+    end
+  endtask
+
+  // Part b: every request and release of each pipe on ingress bank 0, half of the requests refunded.
+  // The coalescer runs full, take-overs keep it full, and inputs with new keys wait behind them.
+  task automatic one_bank_random();
+    int wait0, full0, rel0, qa0, sfw0, tf0;
+    int addrs [$];
+    one_bank_tables();
+    wait0 = model.n_sq_wait;
+    sfw0 = model.n_sq_full_wait;
+    tf0 = model.n_takeover_full_ing;
+    full0 = model.n_full_takeover_wait;
+    rel0 = model.n_full_takeover_rel;
+    qa0 = model.n_qa_busy;
+    model.sq_max = 0;
+    refund_train(1);
+    source_rounds(10, 60, 0);
+    status0_all("one-bank random");
+    zero_list(addrs, 0);
+    probe_zero("one-bank random", 8'hFF, addrs);
+    ticks(model.lag);
+    $display("INFO one-bank random: %0d inputs waited, at most %0d at once; %0d waited after a take-over left the coalescer full (%0d of them releases); %0d requests denied by q + a >= 10",
+             model.n_sq_wait - wait0, model.sq_max, model.n_full_takeover_wait - full0, model.n_full_takeover_rel - rel0,
+             model.n_qa_busy - qa0);
+    $display("INFO one-bank random: %0d inputs waited with the coalescer full at the edge start, %0d take-overs with all 8 places in use",
+             model.n_sq_full_wait - sfw0, model.n_takeover_full_ing - tf0);
+    if (model.n_sq_wait == wait0) fail("one-bank random: no release or refund waited in the source queue");
+    if (model.n_full_takeover_rel == rel0)
+      fail("one-bank random: no release with a new key waited after a take-over left eight entries at the cycle start");
+  endtask
+
+  // Part c: pipes alternate spells on bank 0 with spells on the other banks, so that the refunds of
+  // their bank-0 spells and their releases fill the coalescer while their requests still have
+  // ingress accesses. The reserve must then deny requests, and no input may be lost.
+  task automatic source_reserve();
+    int wait0, qa0;
+    int addrs [$];
+    one_bank_tables();
+    wait0 = model.n_sq_wait;
+    qa0 = model.n_qa_busy;
+    model.sq_max = 0;
+    model.qa_max = 0;
+    refund_train(2);
+    $display("INFO source reserve: the train of cycles 40 to 79 gives %0d requests denied by q + a >= 10", model.n_qa_busy - qa0);
+    source_rounds(6, 80, 1);
+    status0_all("source reserve");
+    zero_list(addrs, 1);
+    probe_zero("source reserve", 8'hFF, addrs);
+    ticks(model.lag);
+    $display("INFO source reserve: %0d requests denied by q + a >= 10 (%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d by slice in the run), largest q + a %0d, %0d inputs waited, at most %0d at once",
+             model.n_qa_busy - qa0, model.n_qa_busy_slice[0], model.n_qa_busy_slice[1], model.n_qa_busy_slice[2],
+             model.n_qa_busy_slice[3], model.n_qa_busy_slice[4], model.n_qa_busy_slice[5], model.n_qa_busy_slice[6],
+             model.n_qa_busy_slice[7], model.qa_max, model.n_sq_wait - wait0, model.sq_max);
+    if (model.n_qa_busy == qa0) fail("source reserve: no request was denied by q + a >= 10");
+    if (model.sq_max < 2) fail("source reserve: the source queue never held two inputs");
+  endtask
+
   function automatic int error_count();
     return errors + b.errors + model.errors;
   endfunction
@@ -2395,12 +2749,17 @@ module adm_tb;
   // The pool and held-reset cases are data in tests/cases/cases.txt.
   task automatic test_directed();
     int part = 0;
-    string names [13] = '{"incast at the cap", "management reset", "egress reset", "alpha sweep", "cap rounds", "exact fit",
+    string names [16] = '{"incast at the cap", "management reset", "egress reset", "alpha sweep", "cap rounds", "exact fit",
                           "shared edges", "read after write", "headroom neighbour", "split groups", "single over cap",
-                          "mixed ages", "source churn"};
+                          "mixed ages", "source churn", "one-bank refunds", "one-bank random", "source reserve"};
     void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("mix_pct=%d", mix_pct));
+    if ($test$plusargs("source_quiet")) begin
+      release_at = 90;
+      mix_pct = mix_pct / 4;
+    end
     directed_tables();
-    for (int n = 1; n <= 13; n++) begin
+    for (int n = 1; n <= 16; n++) begin
       int start_errors = error_count();
       if (part != 0 && part != n) continue;
       case (n)
@@ -2417,6 +2776,10 @@ module adm_tb;
         11: single_over_cap();
         12: mixed_ages();
         13: source_churn();
+        // these rewrite the tables, so they come last
+        14: one_bank_refunds();
+        15: one_bank_random();
+        16: source_reserve();
       endcase
       ticks(model.lag + 4);
       $display("INFO directed %0d %s: %s, %0d errors", n, names[n - 1], (error_count() == start_errors) ? "pass" : "FAIL",
