@@ -9,6 +9,7 @@
     "rtl/sram_sp_256x64.sv",
     "rtl/counter_bank_set.sv",
     "rtl/release_coalescer.sv",
+    "rtl/release_queue.sv",
     "rtl/slice_owner.sv",
     "rtl/threshold_table.sv",
     "rtl/slice_ingress.sv",

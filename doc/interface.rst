@@ -482,8 +482,8 @@ a refund at edge 9.
 A refund can come back for any request that had an ingress access at one of the last eight read
 edges, since it is offered eight edges after that access. Let *q* be the number of inputs in the
 source queue and *a* the number of ingress accesses at the last eight read edges, both at the
-start of a request's read cycle. When *q* + *a* >= 10 the request is denied "ingress busy" and has
-no ingress access, whatever its bank. Below 10, *q* + *a* grows by at most two at an edge (a release
+start of a request's read cycle. When *q* + *a* >= 10 the request is denied "ingress busy" (or
+"table busy" when its table slot is forced) and has no ingress access, whatever its bank. Below 10, *q* + *a* grows by at most two at an edge (a release
 and an access). From 10 up no request takes a bank, so every bank with an entry drains one, and
 the queue moves at least one input at every edge but one that starts with the coalescer full,
 which the edge after it no longer is. *q* + *a* therefore never exceeds 12 and the queue never

@@ -143,19 +143,45 @@ module slice_ingress (
   logic [3:0][7:0]       fold_key;
   logic [3:0]            fold_hit_unused;
   logic [3:0][0:0][19:0] fold_value_unused;
-  logic [1:0]            taken_unused;
+  logic [1:0]            coal_taken;
+  logic [1:0][10:0]      coal_length;
+  logic                  reserve_full;
+  logic [1:0]            coal_overflow_unused;  // none with inputs taken in order
   logic [3:0]            occupancy_unused;
   logic [26:0]           thresholds_unused;  // stored, unused by admission
   logic [1:0]            release_pool_unused; // cells return to the word's own pool
 
-  // Release first, then the refund
-  assign coal_in_valid[0]    = rel_valid_q;
-  assign coal_in_key[0]      = rel_key;
-  assign coal_in_value[0][0] = {9'd0, rel_q[31:21]};
-  assign coal_in_valid[1]    = refund_valid;
-  assign coal_in_key[1]      = refund_key;
-  assign coal_in_value[1][0] = {9'd0, refund_length};
   assign release_pool_unused = rel_q[20:19];
+
+  // SOURCE QUEUE
+  // Releases and refunds that find no place in the coalescer wait here in order. Requests are
+  // held off while the queue and the refunds still possible could outgrow it.
+  release_queue #(
+    .DEPTH   (12),
+    .KEY_W   (8),
+    .VALUE_W (11),
+    .WINDOW  (8),
+    .RESERVE (10)
+  ) u_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rel_valid      (rel_valid_q),
+    .rel_key        (rel_key),
+    .rel_value      (rel_q[31:21]),
+    .refund_valid   (refund_valid),
+    .refund_key     (refund_key),
+    .refund_value   (refund_length),
+    .out_valid      (coal_in_valid),
+    .out_key        (coal_in_key),
+    .out_value      (coal_length),
+    .out_taken      (coal_taken),
+    .access         (|fold_en),
+    .reserve_full   (reserve_full),
+    .overflow_count (overflow_inc)
+  );
+
+  assign coal_in_value[0][0] = {9'd0, coal_length[0]};
+  assign coal_in_value[1][0] = {9'd0, coal_length[1]};
 
   release_coalescer #(
     .ENTRIES   (8),
@@ -164,14 +190,15 @@ module slice_ingress (
     .INPUTS    (2),
     .KEY_W     (8),
     .FIELDS    (1),
-    .FIELD_W   (20)
+    .FIELD_W   (20),
+    .IN_ORDER  (1'b1)
   ) u_coalescer (
     .clk            (clk),
     .rst_n          (rst_n),
     .in_valid       (coal_in_valid),
     .in_key         (coal_in_key),
     .in_value       (coal_in_value),
-    .in_taken       (taken_unused),
+    .in_taken       (coal_taken),
     .cand_valid     (cand_valid),
     .cand_key       (cand_key),
     .cand_value     (cand_value),
@@ -182,14 +209,14 @@ module slice_ingress (
     .fold_hit       (fold_hit_unused),
     .fold_value     (fold_value_unused),
     .fold_input     (),
-    .overflow_count (overflow_inc),
+    .overflow_count (coal_overflow_unused),
     .occupancy      (occupancy_unused)
   );
 
   // BANK SLOTS AT THE READ EDGE
   // Each bank serves an urgent entry, else the request, else its oldest entry. A folding bank's
   // candidate value is the folded entry's sum (zero without a match), so it is the bank's
-  // release sum in every case.
+  // release sum in every case. A full refund reserve takes the request off every bank.
   logic             table_busy;
   logic [3:0]       req_here;
   logic [3:0]       urgent;
@@ -207,14 +234,14 @@ module slice_ingress (
   for (genvar b = 0; b < 4; b++) begin : g_slot
     assign req_here[b] = req_valid_q && !table_busy && (req_bank == 2'(b));
     assign urgent[b]   = cand_valid[b] && cand_urgent[b];
-    assign fold_en[b]  = req_here[b] && !urgent[b];
+    assign fold_en[b]  = req_here[b] && !urgent[b] && !reserve_full;
     assign fold_key[b] = req_key;
     assign drain[b]    = cand_valid[b] && !fold_en[b];
     assign rd_en[b]    = fold_en[b] || cand_valid[b];
     assign rd_addr[b]  = fold_en[b] ? req_word : cand_key[b][7:2];
   end
 
-  assign ingress_busy = |(req_here & urgent);
+  assign ingress_busy = |(req_here & (urgent | {4{reserve_full}}));
 
   // STAGE 1 REGISTERS
   logic             s1_valid_q;
