@@ -244,9 +244,11 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Each enters a two-flop synchronizer in
-its own domain (``reset_sync``), which asserts at once and releases at the second rising edge of
-its clock, and the logic behind it then resets synchronously. The synchronized core reset goes to
-the eight slices as their ``rst_n``. Both resets must be asserted at power-up. Both clocks must
+its own domain (``reset_sync``), which passes both edges after the second rising edge of its
+clock, and the logic behind it resets synchronously. The synchronized core reset is a register
+output, timed to the eight slices' ``rst_n`` pins like any other path, so every slice enters and
+leaves reset at the same edge. With edge *c* the first that samples ``rst_n`` low, the slices are
+reset at edge *c* + 2 and ``dec_ready`` is low from cycle *c* + 3. Both resets must be asserted at power-up. Both clocks must
 run during either reset, and each reset must be held for at least four cycles of ``mgmt_clk``
 (20 ns).
 
@@ -325,7 +327,8 @@ What the integrator must guarantee
   cycle.
 - Pool sizes with margin. A pool can be overdrawn by the charges of its last five cycles, at most
   8 x 5 x 2,047 cells (doc/interface.rst, Pools), so each pool size must leave that margin below
-  the physical buffer.
+  the physical buffer. The used count follows the overdraw above any size, and a read-pool reply
+  returns it in 21 bits, so it can read above the size.
 - ``scan_en`` low in functional mode.
 
 Power and IR drop
@@ -456,9 +459,11 @@ top. Their width, saturation and clearing are given in doc/interface.rst.
      - if not
    * - 0
      - slice
-     - ingress coalescer overflows
+     - source queue overflows
      - 0
-     - a release or refund was lost, so an ingress counter is off. Reset the core.
+     - a release or refund was lost, so an ingress counter is off. The source queue's reserve
+       rule keeps this from happening under any traffic, so it means a hardware fault. Reset the
+       core.
    * - 1
      - slice
      - owner update-queue overflows

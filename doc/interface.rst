@@ -473,22 +473,31 @@ access. A request whose table slot is forced is denied "table busy" even when an
 takes its ingress bank. A request denied "table busy" (below) has no ingress access either, and its bank serves
 case 3.
 
-Releases and refunds reach the coalescer through the source queue, which holds up to 12 inputs in
+Releases and refunds reach the coalescer through the source queue, which holds up to 18 inputs in
 arrival order. At each edge the waiting inputs, oldest first, then the edge's release, then its
 refund are offered to the coalescer, and at most two of them move in (Coalescer rules). Those that
-do not move wait in the queue. While the queue is empty a release therefore enters at edge 1 and
-a refund at edge 9.
+do not move wait in the queue. A release therefore enters at edge 1 or later and a refund at edge 9
+or later, and an input that waits in the queue is not folded into an enqueue's write.
 
 A refund can come back for any request that had an ingress access at one of the last eight read
 edges, since it is offered eight edges after that access. Let *q* be the number of inputs in the
-source queue and *a* the number of ingress accesses at the last eight read edges, both at the
-start of a request's read cycle. When *q* + *a* >= 10 the request is denied "ingress busy" (or
-"table busy" when its table slot is forced) and has no ingress access, whatever its bank. Below 10, *q* + *a* grows by at most two at an edge (a release
-and an access). From 10 up no request takes a bank, so every bank with an entry drains one, and
-the queue moves at least one input at every edge but one that starts with the coalescer full,
-which the edge after it no longer is. *q* + *a* therefore never exceeds 12 and the queue never
-overflows, so no release or refund is lost at the source. With the queue empty *a* is at most 8,
-so this rule denies nothing while the coalescer takes every input at once.
+source queue and *a* the number of ingress accesses at the last eight read edges, whatever the
+ingress test decided, both at the start of a request's read cycle. When *q* + *a* >= 17 the
+request is denied "ingress busy" (or "table busy" when its table slot is forced) and has no ingress
+access, whatever its bank. This keeps *q* + *a* at 18 or less:
+
+- below 17, *q* + *a* grows by at most two at an edge (a release and an access);
+- from 17 up no request takes a bank, so every bank with an entry drains one, and *q* + *a* grows
+  by one at most, only at an edge at which nothing moves in;
+- nothing moves in only at an edge that starts with the coalescer full. Its entries are then all
+  urgent, so one leaves, and the coalescer is full again at the next edge only if two inputs move
+  in, which lowers *q* + *a* by one.
+
+The queue therefore never overflows, and no release or refund is lost at the source. Under uniform
+load the queue is almost always empty and *a* is at most 8, so the rule denies nothing. Once a
+burst of refunds has left inputs in the queue, releases that keep naming new counters of one bank
+arrive exactly as fast as that bank drains, so the inputs stay queued. Requests on every bank are
+then denied whenever *q* + *a* reaches 17, until the releases pause or repeat a counter.
 
 Owner pipeline
 --------------
@@ -727,7 +736,7 @@ at its load edge. Indexes 5 to 255 read 0 at both levels.
      - slice
      - top
    * - 0
-     - source queue overflows (none, see Source pipeline)
+     - source queue overflows, which the rule in Source pipeline keeps at 0
      - pool underflows
    * - 1
      - owner update-queue overflows
@@ -746,8 +755,9 @@ Reset and initialization
 ------------------------
 
 A core reset clears every counter by a 64-cycle sweep of all banks, clears the pool used counts,
-the coalescers, every pipeline stage and the status registers, and keeps the threshold tables and
-the pool sizes. A pending threshold write is dropped and its reply carries status 2.
+the coalescers and the source queues, every pipeline stage and the status registers, and keeps the
+threshold tables and the pool sizes. The sweep makes no pool change. A pending threshold write is
+dropped and its reply carries status 2.
 
 The top's ``rst_n`` drives the slices' ``rst_n`` through its two-flop synchronizer, in both
 directions. If edge *c* is the first edge that samples the pin low, the slices' ``rst_n`` falls in
@@ -760,7 +770,8 @@ the (*k* + 1)-th following edge (*k* = 0 to 63), and ``dec_ready`` rises at the 
 request in that first cycle is accepted. Every slice is reset at the same edge, so a pending
 egress write is dropped in all eight copies and none of them changes. The management logic enters
 and leaves reset in the same way, at the second ``mgmt_clk`` edge after the first one that samples
-``mgmt_rst_n`` low or high.
+``mgmt_rst_n`` low or high. At power-up every output is unknown until the reset has reached the
+logic behind it, three edges of its clock after the clock starts with the reset pin low.
 
 The counters start from zero after a core reset, so they can hold only packets admitted after it.
 The buffer manager must therefore discard every packet stored before the reset and must present
@@ -824,7 +835,7 @@ Where requests meet
      - every bank with an entry drains one, ahead of groups
    * - source coalescer full
      - the input waits in the source queue; requests are denied "ingress busy" while the queue and
-       the possible refunds reach 10
+       the possible refunds reach 17
    * - owner coalescer full
      - queue heads wait; a release that finds its lane queue full is lost and counted
    * - core reset, then the first cycle of ``dec_ready``

@@ -115,6 +115,8 @@ what lets the reference model predict every decision. The cost is an overdraw, s
 of edges *t* - 4 to *t* are unseen by a test at *t*. With one charge per slice per edge that is at
 most 8 x 5 x 2,047 = 81,880 cells (about 21 MB). With 9,216-byte frames (36 cells) it is 1,440
 cells. Pool sizes must be set below the physical buffer by the overdraw that the traffic can make.
+The used count has 21 bits, so it holds the largest size plus the largest overdraw (1,048,575 +
+81,880) and follows every charge without saturating.
 
 The five cycles are also a spine round trip between the farthest slices, which is why the pool
 unit sits at the spine centre. The sum of edge *c* + 2 is kept in carry-save form, so that the
