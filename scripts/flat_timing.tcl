@@ -1,4 +1,7 @@
 # Usage: MODE=func CORNER=slow TOP_NETLIST=... TOP_SPEF=... SLICE_NETLIST=... SLICE_SPEF=... OUT=dir sta -exit scripts/flat_timing.tcl
+# FLAT_SLACK=report prints setup and hold without judging them, for the tree stage's placement
+# estimate (make top-flat-estimate), whose slack the routed repair has yet to close.
+# FLAT_DAMAGE=late_slice is a bad input for the check's own test.
 
 foreach name {MODE CORNER TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -11,6 +14,11 @@ foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF} {
         puts "flat_timing: $name $::env($name) is missing"
         exit 2
     }
+}
+set slack_rule [expr {[info exists ::env(FLAT_SLACK)] && $::env(FLAT_SLACK) ne "" ? $::env(FLAT_SLACK) : "judge"}]
+if {$slack_rule ni {judge report}} {
+    puts "flat_timing: FLAT_SLACK is judge or report, not $slack_rule"
+    exit 2
 }
 set started [clock seconds]
 set mode $::env(MODE)
@@ -165,12 +173,48 @@ foreach clock [all_clocks] {
     }
 }
 
+# SETUP AND HOLD
+# Each mode is judged on what its own SDC constrains: setup and hold at the core and management
+# periods in func, and at the 10 ns shift period in shift. A path that the SDC cuts (its false
+# paths: the chain links' setup in func, hold from the resets and between the two clocks) or leaves
+# unconstrained, and a register with no clock arrival (behind a clock gate whose test enable shift
+# holds high), has no slack and is not judged here. A negative worst slack is a miss, and so is a
+# check that finds no constrained path, or whose worst path does not carry the worst slack.
+foreach {check side} {setup max hold min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
+    if {![llength $ends] || ![string is double -strict $worst] || abs($worst) > 1e20} {
+        puts [format "FLAT MISS %s %s %s: no constrained path" $mode $corner $check]
+        incr misses
+        continue
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    set endpoint [get_full_name [get_property $end endpoint]]
+    set startpoint [get_full_name [get_property $end startpoint]]
+    if {![string is double -strict $slack] || abs($slack - $worst) > 0.05} {
+        puts [format "FLAT MISS %s %s %s: WNS %.1f ps, but the worst path found, at %s, has %s ps" $mode $corner \
+            $check $worst $endpoint $slack]
+        incr misses
+        continue
+    }
+    puts [format "FLAT %s %s %s worst path: %.1f ps at %s from %s" $mode $corner $check $slack $endpoint $startpoint]
+    if {$slack < 0.0 && $slack_rule eq "judge"} {
+        puts [format "FLAT MISS %s %s %s: WNS %.1f ps at %s from %s" $mode $corner $check $slack $endpoint $startpoint]
+        incr misses
+    }
+}
+
+if {$slack_rule eq "report"} {
+    puts "FLAT $mode $corner setup and hold reported, not judged (FLAT_SLACK=report)"
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set tns [sta::total_negative_slack_cmd max]
-puts "flat_timing: done after [expr {[clock seconds] - $started}] s"
 puts [format "FLAT %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode $corner \
     [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+puts "flat_timing: done after [expr {[clock seconds] - $started}] s"
 
 if {$misses} {
     puts "flat_timing: $misses misses"

@@ -324,13 +324,16 @@ TOP_FINAL_NETLIST ?= $(TOP)/final/6_final.v
 TOP_FINAL_SPEF ?= $(TOP)/final/6_final.spef
 
 FLAT := $(TOP)/flat
+# Every session misses on insertion over 595 ps, skew over 100 ps, and a negative setup or hold slack
+# of what its mode's SDC constrains. report prints the slack without judging it.
+FLAT_SLACK := judge
 
 .PHONY: top-flat-timing
 top-flat-timing:
 	mkdir -p $(FLAT)
 	for mode in func shift; do for corner in slow fast; do \
 		MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
-		SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(FLAT)/$$mode/$$corner \
+		SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(FLAT)/$$mode/$$corner FLAT_SLACK=$(FLAT_SLACK) \
 		sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl > $(FLAT)/$$mode.$$corner.log 2>&1; \
 		grep '^FLAT' $(FLAT)/$$mode.$$corner.log; \
 		grep -q '^flat_timing: done' $(FLAT)/$$mode.$$corner.log || exit 1; \
@@ -339,14 +342,16 @@ top-flat-timing:
 
 # The same check before the top is routed: the clock tree stage's netlist with its placement estimate
 # of parasitics, beside the slice's final netlist and SPEF. The clock tree is built by then, so
-# insertion and skew over the chip can be judged, while setup and hold read as placement estimates.
+# insertion and skew over the chip are judged, while setup and hold read as placement estimates
+# and are printed only.
 TOP_ESTIMATE := $(TOP)/estimate
 $(TOP_ESTIMATE)/adm_top.v: $(TOP)/cts/4_cts.odb flow/adm_top/estimate.tcl
 	$(call run_backend_stage,estimate,$(TOP)/cts/4_cts.odb,$@)
 
 .PHONY: top-flat-estimate
 top-flat-estimate: $(TOP_ESTIMATE)/adm_top.v
-	$(MAKE) top-flat-timing TOP_FINAL_NETLIST=$< TOP_FINAL_SPEF=$(TOP_ESTIMATE)/adm_top_slow.spef FLAT=$(TOP_ESTIMATE)/flat
+	$(MAKE) top-flat-timing TOP_FINAL_NETLIST=$< TOP_FINAL_SPEF=$(TOP_ESTIMATE)/adm_top_slow.spef FLAT=$(TOP_ESTIMATE)/flat \
+		FLAT_SLACK=report
 
 # The chip check must fail when one slice's clock tree is three times as slow.
 .PHONY: top-flat-timing-damaged
