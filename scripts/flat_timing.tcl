@@ -125,8 +125,15 @@ foreach clock [all_clocks] {
 
 # CHIP INSERTION AND SKEW
 # Every register and SRAM clock pin of the chip, with the SDC's derates: the latest arrival must stay
-# within 595 ps and the spread of latest arrivals within 100 ps, at each corner.
+# within 595 ps and the spread of latest arrivals within 100 ps, at each corner. A clock of the chip
+# that the SDC leaves out, or that reaches no sink with an arrival, is a miss.
 set misses 0
+foreach name {clk mgmt_clk} {
+    if {[get_clocks -quiet $name] eq ""} {
+        puts [format "FLAT MISS %s %s clock %s: not defined" $mode $corner $name]
+        incr misses
+    }
+}
 foreach clock [all_clocks] {
     set sinks {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -141,7 +148,11 @@ foreach clock [all_clocks] {
             }
         }
     }
-    if {![dict size $sinks]} continue
+    if {![dict size $sinks]} {
+        puts [format "FLAT MISS %s %s clock %s: no register or SRAM clock pin" $mode $corner [get_name $clock]]
+        incr misses
+        continue
+    }
     # In shift mode the timer passes no edge through a clock gate whose test enable is held high, so
     # the registers behind it have no arrival. They are counted and left out.
     set latest {}
@@ -156,6 +167,11 @@ foreach clock [all_clocks] {
     }
     if {$unclocked} {
         puts [format "FLAT %s %s chip clock %s: %d sinks have no arrival" $mode $corner [get_name $clock] $unclocked]
+    }
+    if {![llength $latest]} {
+        puts [format "FLAT MISS %s %s clock %s: no sink has an arrival" $mode $corner [get_name $clock]]
+        incr misses
+        continue
     }
     set latest [lsort -real -index 0 $latest]
     lassign [lindex $latest 0] first first_pin
