@@ -1,7 +1,7 @@
 # Usage: MODE=func CORNER=slow TOP_NETLIST=... TOP_SPEF=... SLICE_NETLIST=... SLICE_SPEF=... OUT=dir sta -exit scripts/flat_timing.tcl
 # FLAT_SLACK=report prints setup and hold without judging them, for the tree stage's placement
 # estimate (make top-flat-estimate), whose slack the routed repair has yet to close.
-# FLAT_DAMAGE=late_slice is a bad input for the check's own test.
+# FLAT_DAMAGE names bad inputs for the check's own tests.
 
 foreach name {MODE CORNER TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -82,9 +82,32 @@ set ::clock_tree_built 1
 read_sdc constraints/adm_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Bad input for the check's own test: one slice's clock tree is three times as slow.
-if {[info exists ::env(FLAT_DAMAGE)] && $::env(FLAT_DAMAGE) eq "late_slice"} {
+# BAD INPUTS
+# For the check's own tests, FLAT_DAMAGE lists one or more of: late_slice, one slice's clock tree
+# three times as slow (insertion and skew); late_data, every data cell and wire three times as slow
+# at its latest (setup); early_data, no data delay at the earliest, from clock pin to endpoint
+# (hold); no_paths, every path false (neither setup nor hold has a path to judge).
+set damage [expr {[info exists ::env(FLAT_DAMAGE)] ? $::env(FLAT_DAMAGE) : ""}]
+foreach name $damage {
+    if {$name ni {late_slice late_data early_data no_paths}} {
+        puts "flat_timing: unknown FLAT_DAMAGE $name"
+        exit 2
+    }
+}
+if {"late_slice" in $damage} {
     set_timing_derate -late -clock -cell_delay 3.0 [get_cells u_slice_3/*]
+}
+if {"late_data" in $damage} {
+    set_timing_derate -late -data -cell_delay 3.0
+    set_timing_derate -late -data -net_delay 3.0
+}
+if {"early_data" in $damage} {
+    set_timing_derate -early -data -cell_delay 0.0
+    set_timing_derate -early -data -net_delay 0.0
+}
+if {"no_paths" in $damage} {
+    set_false_path -from [all_inputs]
+    set_false_path -from [all_clocks]
 }
 
 # The functional SDC leaves setup on the scan chain links to shift mode at the slices' scan_in pins,

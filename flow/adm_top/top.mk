@@ -353,11 +353,24 @@ top-flat-estimate: $(TOP_ESTIMATE)/adm_top.v
 	$(MAKE) top-flat-timing TOP_FINAL_NETLIST=$< TOP_FINAL_SPEF=$(TOP_ESTIMATE)/adm_top_slow.spef FLAT=$(TOP_ESTIMATE)/flat \
 		FLAT_SLACK=report
 
-# The chip check must fail when one slice's clock tree is three times as slow.
+# Each check must fail on its own bad input, in a session of func at SS. With one slice's clock tree
+# three times as slow the chip misses insertion and skew. With every data path three times as slow
+# at its latest and with no delay at its earliest it misses setup and hold, and the clock reads as
+# before.
+FLAT_TEST := $(TOP)/test
+flat_damaged = FLAT_DAMAGE="$(1)" MODE=func CORNER=slow TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
+	SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(FLAT_TEST)/$(2) \
+	sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl > $(FLAT_TEST)/$(2).log 2>&1
+
 .PHONY: top-flat-timing-damaged
 top-flat-timing-damaged:
-	mkdir -p $(TOP)/test
-	FLAT_DAMAGE=late_slice MODE=func CORNER=slow TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
-		SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(TOP)/test/flat_damaged \
-		sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl > $(TOP)/test/flat_damaged.log 2>&1 || true
-	grep '^FLAT MISS' $(TOP)/test/flat_damaged.log
+	mkdir -p $(FLAT_TEST)
+	! $(call flat_damaged,late_slice,flat_damaged)
+	grep -q '^flat_timing: done' $(FLAT_TEST)/flat_damaged.log
+	grep '^FLAT MISS func slow clock clk: insertion' $(FLAT_TEST)/flat_damaged.log
+	grep '^FLAT MISS func slow clock clk: skew' $(FLAT_TEST)/flat_damaged.log
+	! $(call flat_damaged,late_data early_data,flat_damaged_data)
+	grep -q '^flat_timing: done' $(FLAT_TEST)/flat_damaged_data.log
+	grep '^FLAT MISS func slow setup: WNS -' $(FLAT_TEST)/flat_damaged_data.log
+	grep '^FLAT MISS func slow hold: WNS -' $(FLAT_TEST)/flat_damaged_data.log
+	! grep '^FLAT MISS func slow clock' $(FLAT_TEST)/flat_damaged_data.log
