@@ -179,8 +179,10 @@ include flow/handoff.mk
 # The back ends of both levels start no placement, so each level's placement is named first.
 OWN_CHECKS := check-clock-tree check-vt-share check-layers check-scan-shift top-check-scan-shift check-withdrawn top-check \
 	top-flat-timing xcheck bank-map
-# Each of them on its own bad input, where the check itself must fail.
-OWN_CHECK_TESTS := test-checks test-backend-checks top-test-checks top-check-scan-shift-cut top-flat-timing-damaged
+# Each of them on its own bad input, where the check itself must fail. The flat check also runs on
+# its own small chip (test-flat-timing), where it must pass as it is and miss on each bad input.
+OWN_CHECK_TESTS := test-checks test-backend-checks top-test-checks top-check-scan-shift-cut test-flat-timing \
+	top-flat-timing-damaged
 .PHONY: signoff
 signoff: place backend top-place views top-finish top-gds
 	status=0; \

@@ -374,3 +374,27 @@ top-flat-timing-damaged:
 	grep '^FLAT MISS func slow setup: WNS -' $(FLAT_TEST)/flat_damaged_data.log
 	grep '^FLAT MISS func slow hold: WNS -' $(FLAT_TEST)/flat_damaged_data.log
 	! grep '^FLAT MISS func slow clock' $(FLAT_TEST)/flat_damaged_data.log
+
+# The check and its bad inputs on a small chip written as their own test input
+# (tests/cases/flat_timing), in seconds and with the kit alone: every session must pass on it as it
+# is, each bad input must miss as on the final netlists and at the paths it damages, and a session
+# with every path false must miss setup and hold for want of a path.
+FLAT_CASE := tests/cases/flat_timing
+FLAT_CASE_OUT := build/flat_case
+FLAT_CASE_VARS := TOP_FINAL_NETLIST=$(FLAT_CASE)/adm_top.v TOP_FINAL_SPEF=$(FLAT_CASE)/adm_top.spef \
+	SLICE_FINAL_NETLIST=$(FLAT_CASE)/adm_slice.v SLICE_FINAL_SPEF=$(FLAT_CASE)/adm_slice.spef TOP_THREADS=1
+
+.PHONY: test-flat-timing
+test-flat-timing: $(KIT)/macros.mk
+	rm -rf $(FLAT_CASE_OUT)
+	$(MAKE) --no-print-directory top-flat-timing $(FLAT_CASE_VARS) FLAT=$(FLAT_CASE_OUT)/pass
+	test $$(grep -h '^FLAT [a-z]* [a-z]* \(setup\|hold\) worst path: [0-9]' $(FLAT_CASE_OUT)/pass/*.log | wc -l) -eq 8
+	$(MAKE) --no-print-directory top-flat-timing-damaged $(FLAT_CASE_VARS) FLAT_TEST=$(FLAT_CASE_OUT)/damaged
+	grep -q '^FLAT func slow chip clock clk: .* insertion [0-9.]* ps at u_slice_3/' $(FLAT_CASE_OUT)/damaged/flat_damaged.log
+	grep -q '^FLAT MISS func slow setup: WNS -.* at u_slice_[0-7]/r2/D from u_slice_[0-7]/r1/QN' $(FLAT_CASE_OUT)/damaged/flat_damaged_data.log
+	grep -q '^FLAT MISS func slow hold: WNS -.* at u_slice_[0-7]/r0/D from t_in/QN' $(FLAT_CASE_OUT)/damaged/flat_damaged_data.log
+	! FLAT_DAMAGE=no_paths MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CASE)/adm_top.v TOP_SPEF=$(FLAT_CASE)/adm_top.spef \
+		SLICE_NETLIST=$(FLAT_CASE)/adm_slice.v SLICE_SPEF=$(FLAT_CASE)/adm_slice.spef OUT=$(FLAT_CASE_OUT)/no_paths \
+		sta -no_init -exit -threads 1 scripts/flat_timing.tcl > $(FLAT_CASE_OUT)/no_paths.log 2>&1
+	grep '^FLAT MISS func slow setup: no constrained path' $(FLAT_CASE_OUT)/no_paths.log
+	grep '^FLAT MISS func slow hold: no constrained path' $(FLAT_CASE_OUT)/no_paths.log

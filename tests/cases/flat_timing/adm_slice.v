@@ -1,0 +1,66 @@
+// Test input of scripts/flat_timing.tcl (make test-flat-timing), written for the check, not by the flow.
+// A stand-in for the slice's final netlist: four registers and ten SRAM macros on a tree of three
+// buffers, a path of six delay cells from r1 to r2 that holds the worst setup in func (about +330 ps
+// at SS), and the scan register r3 behind the chain link.
+module adm_slice (clk, scan_en, d_in, d_out, scan_in, scan_out);
+  input clk;
+  input scan_en;
+  input d_in;
+  output d_out;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire clk_tree;
+  wire clk_leaf;
+  wire clk_mem0;
+  wire clk_mem1;
+  wire clk_mem2;
+  wire q0;
+  wire q1;
+  wire q1n;
+  wire q2;
+  wire si_d;
+  wire ctree_n0;
+  wire ctree_n1;
+  wire leaf_n0;
+  wire long_n0;
+  wire long_n1;
+  wire long_n2;
+  wire long_n3;
+  wire long_n4;
+  wire long_end;
+  wire cedly_n0;
+  wire ce_d;
+  BUFx4_ASAP7_75t_R ctree_0 (.A(clk), .Y(ctree_n0));
+  BUFx4_ASAP7_75t_R ctree_1 (.A(ctree_n0), .Y(ctree_n1));
+  BUFx4_ASAP7_75t_R ctree_2 (.A(ctree_n1), .Y(clk_tree));
+  BUFx4_ASAP7_75t_R leaf_0 (.A(clk_tree), .Y(leaf_n0));
+  BUFx4_ASAP7_75t_R leaf_1 (.A(leaf_n0), .Y(clk_leaf));
+  BUFx16f_ASAP7_75t_R mem_drv0 (.A(clk_tree), .Y(clk_mem0));
+  BUFx16f_ASAP7_75t_R mem_drv1 (.A(clk_tree), .Y(clk_mem1));
+  BUFx16f_ASAP7_75t_R mem_drv2 (.A(clk_tree), .Y(clk_mem2));
+  DFFHQNx1_ASAP7_75t_R r0 (.CLK(clk_leaf), .D(d_in), .QN(q0));
+  INVx1_ASAP7_75t_R inv0 (.A(q0), .Y(q1n));
+  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clk_leaf), .D(q1n), .QN(q1));
+  HB4xp67_ASAP7_75t_R long_0 (.A(q1), .Y(long_n0));
+  HB4xp67_ASAP7_75t_R long_1 (.A(long_n0), .Y(long_n1));
+  HB4xp67_ASAP7_75t_R long_2 (.A(long_n1), .Y(long_n2));
+  HB4xp67_ASAP7_75t_R long_3 (.A(long_n2), .Y(long_n3));
+  HB4xp67_ASAP7_75t_R long_4 (.A(long_n3), .Y(long_n4));
+  HB4xp67_ASAP7_75t_R long_5 (.A(long_n4), .Y(long_end));
+  DFFHQNx1_ASAP7_75t_R r2 (.CLK(clk_leaf), .D(long_end), .QN(q2));
+  BUFx4_ASAP7_75t_R out0 (.A(q2), .Y(d_out));
+  HB1xp67_ASAP7_75t_R sidly_0 (.A(scan_in[0]), .Y(si_d));
+  DFFHQNx1_ASAP7_75t_R r3 (.CLK(clk_leaf), .D(si_d), .QN(scan_out[0]));
+  HB4xp67_ASAP7_75t_R cedly_0 (.A(q0), .Y(cedly_n0));
+  HB4xp67_ASAP7_75t_R cedly_1 (.A(cedly_n0), .Y(ce_d));
+  fakeram_256x64 u_ram0 (.clk(clk_mem0), .ce_in(ce_d));
+  fakeram_256x64 u_ram1 (.clk(clk_mem0), .ce_in(1'b0));
+  fakeram_256x64 u_ram2 (.clk(clk_mem0), .ce_in(1'b0));
+  fakeram_256x64 u_ram3 (.clk(clk_mem0), .ce_in(1'b0));
+  fakeram_256x64 u_ram4 (.clk(clk_mem0), .ce_in(1'b0));
+  fakeregfile_64x64 u_regfile0 (.rclk(clk_mem1), .wclk(clk_mem2));
+  fakeregfile_64x64 u_regfile1 (.rclk(clk_mem1), .wclk(clk_mem2));
+  fakeregfile_64x64 u_regfile2 (.rclk(clk_mem1), .wclk(clk_mem2));
+  fakeregfile_64x64 u_regfile3 (.rclk(clk_mem1), .wclk(clk_mem2));
+  fakeregfile_64x64 u_regfile4 (.rclk(clk_mem1), .wclk(clk_mem2));
+endmodule
