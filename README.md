@@ -126,10 +126,11 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make check-withdrawn` | counts `fakeregfile_128x64` in every netlist and DEF that the flows and `make views` write, and fails on a file that is missing |
 | `make top-global-route`, `make top-finish`, `make top-gds` | the top's power grid, clock tree, routing and GDS |
 | `make top-repair` | the top's repair on its extracted routed database, in up to three rounds, each on the extraction of the one before (a round with nothing to repair starts no router): `mgmt_clk` port repeaters, slew with BUFx4f and stronger wire buffers, a BUFx12f halfway along each net whose extracted slew the resizer leaves over the limit, setup within 10 ps and hold, with only the changed nets routed again and a retry where the router stops with DRT-1231; in the chain to `make top-finish` (runs/top-repair-68a78b5.rst) |
-| `make top-flat-estimate` | flat timing of the top's tree stage (placement parasitics) beside the routed slice's netlist and SPEF, with the chip's insertion and skew |
+| `make top-flat-estimate` | flat timing of the top's tree stage (placement parasitics) beside the routed slice's netlist and SPEF, judging the chip's insertion and skew and printing setup and hold, which the routed repair has yet to close |
 | `make top-rc-correlation` | the top's global-route and placement estimates against its extraction, per layer, net and path |
 | `make top-ir` | static drop of each top rail on the pdn database, with sign-off's resistances and bump points, worst node by layer from M9 to the slice pins |
-| `make top-check`, `make top-flat-timing` | the top's own checks on its latest database; both levels' final netlists and SPEF in sta, each mode and corner, with the chip's insertion and skew |
+| `make top-check`, `make top-flat-timing` | the top's own checks on its latest database; both levels' final netlists and SPEF in sta, each mode and corner, with the chip's insertion and skew and the setup and hold of what each mode's SDC constrains: a negative slack, or a check with no constrained path, is a miss (`top-flat-timing-damaged` must miss insertion and skew on one bad input and setup and hold on another) |
+| `make test-flat-timing` | the flat check and its damaged target on a small chip of ASAP7 cells in tests/cases/flat_timing, in under a minute with the kit alone: it must pass as it is and miss on each bad input; part of `make signoff`, outside CI |
 | `make top-routed-picture` | the routed top drawn from its GDS |
 | `make top-check-scan-shift` | a random stream through the nine top chains, top netlist and eight slice netlists in Verilator (`top-check-scan-shift-cut` must fail) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks and each own check on its bad input (hours, outside CI). The slice runs at 8 threads a stage, the top at 4 to placement, 8 after it and 14 in its detailed routes. A top sign-off run at 14 cores takes up to 37 GB, so no other sign-off run may share a 47 GB machine with it |
