@@ -377,8 +377,9 @@ top-flat-timing-damaged:
 
 # The check and its bad inputs on a small chip written as their own test input
 # (tests/cases/flat_timing), in seconds and with the kit alone: every session must pass on it as it
-# is, each bad input must miss as on the final netlists and at the paths it damages, and a session
-# with every path false must miss setup and hold for want of a path.
+# is, with the eight registers behind clock gates left out in shift, each bad input must miss as on
+# the final netlists and at the paths it damages, and a session with every path false must miss
+# setup and hold for want of a path.
 FLAT_CASE := tests/cases/flat_timing
 FLAT_CASE_OUT := build/flat_case
 FLAT_CASE_VARS := TOP_FINAL_NETLIST=$(FLAT_CASE)/adm_top.v TOP_FINAL_SPEF=$(FLAT_CASE)/adm_top.spef \
@@ -389,6 +390,7 @@ test-flat-timing: $(KIT)/macros.mk
 	rm -rf $(FLAT_CASE_OUT)
 	$(MAKE) --no-print-directory top-flat-timing $(FLAT_CASE_VARS) FLAT=$(FLAT_CASE_OUT)/pass
 	test $$(grep -h '^FLAT [a-z]* [a-z]* \(setup\|hold\) worst path: [0-9]' $(FLAT_CASE_OUT)/pass/*.log | wc -l) -eq 8
+	grep -q '^FLAT shift slow chip clock clk: 8 sinks have no arrival' $(FLAT_CASE_OUT)/pass/shift.slow.log
 	$(MAKE) --no-print-directory top-flat-timing-damaged $(FLAT_CASE_VARS) FLAT_TEST=$(FLAT_CASE_OUT)/damaged
 	grep -q '^FLAT func slow chip clock clk: .* insertion [0-9.]* ps at u_slice_3/' $(FLAT_CASE_OUT)/damaged/flat_damaged.log
 	grep -q '^FLAT MISS func slow setup: WNS -.* at u_slice_[0-7]/r2/D from u_slice_[0-7]/r1/QN' $(FLAT_CASE_OUT)/damaged/flat_damaged_data.log

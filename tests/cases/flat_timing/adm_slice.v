@@ -1,7 +1,8 @@
 // Test input of scripts/flat_timing.tcl (make test-flat-timing), written for the check, not by the flow.
 // A stand-in for the slice's final netlist: four registers and ten SRAM macros on a tree of three
-// buffers, a path of six delay cells from r1 to r2 that holds the worst setup in func (about +330 ps
-// at SS), and the scan register r3 behind the chain link.
+// buffers and r4 behind a clock gate, whose test enable shift holds high; a path of six delay cells
+// from r1 to r2 that holds the worst setup in func (about +330 ps at SS), and the scan register r3
+// behind the chain link.
 module adm_slice (clk, scan_en, d_in, d_out, scan_in, scan_out);
   input clk;
   input scan_en;
@@ -14,6 +15,8 @@ module adm_slice (clk, scan_en, d_in, d_out, scan_in, scan_out);
   wire clk_mem0;
   wire clk_mem1;
   wire clk_mem2;
+  wire gclk;
+  wire q4;
   wire q0;
   wire q1;
   wire q1n;
@@ -49,6 +52,8 @@ module adm_slice (clk, scan_en, d_in, d_out, scan_in, scan_out);
   HB4xp67_ASAP7_75t_R long_5 (.A(long_n4), .Y(long_end));
   DFFHQNx1_ASAP7_75t_R r2 (.CLK(clk_leaf), .D(long_end), .QN(q2));
   BUFx4_ASAP7_75t_R out0 (.A(q2), .Y(d_out));
+  ICGx1_ASAP7_75t_R u_cg (.CLK(clk_leaf), .ENA(q0), .SE(scan_en), .GCLK(gclk));
+  DFFHQNx1_ASAP7_75t_R r4 (.CLK(gclk), .D(q1n), .QN(q4));
   HB1xp67_ASAP7_75t_R sidly_0 (.A(scan_in[0]), .Y(si_d));
   DFFHQNx1_ASAP7_75t_R r3 (.CLK(clk_leaf), .D(si_d), .QN(scan_out[0]));
   HB4xp67_ASAP7_75t_R cedly_0 (.A(q0), .Y(cedly_n0));
