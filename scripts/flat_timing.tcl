@@ -238,8 +238,8 @@ foreach {check side} {setup max hold min} {
         continue
     }
     puts [format "FLAT %s %s %s worst path: %.1f ps at %s from %s" $mode $corner $check $slack $endpoint $startpoint]
-    if {$slack < 0.0 && $slack_rule eq "judge"} {
-        puts [format "FLAT MISS %s %s %s: WNS %.1f ps at %s from %s" $mode $corner $check $slack $endpoint $startpoint]
+    if {$worst < 0.0 && $slack_rule eq "judge"} {
+        puts [format "FLAT MISS %s %s %s: WNS %.1f ps at %s from %s" $mode $corner $check $worst $endpoint $startpoint]
         incr misses
     }
 }
