@@ -356,3 +356,95 @@ step. Each held for the plan as written.
        all eight.
      - ``+test=directed`` part 3: an egress write with a core reset five cycles after its strobe,
        read back from every slice
+
+Faults after release 1.0
+------------------------
+
+Four faults were found in the signed-off design after release 1.0, each with a failing case at the
+ports. The repairs changed the source side of the slice, the pool unit, the reset synchronizers
+and the flat timing check. The changed rules then went through a review of the same kind as the
+ones above, which worked cases through the specification and a cycle model of the source side
+(random and beam searches over 4,320 mixes of 3,000 edges, and 3 million edges of uniform load).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R4-1
+     - One-bank traffic on pipeline 0: 16 admitted packets on the 16 bank-0 counters of ports 0 to
+       7, then 40 requests on other bank-0 counters that the owner denies "egress cap", with the
+       16 releases beside the first of them. Releases and refunds enter two a cycle against one
+       drain after the high mark, and five refunds find no place, so five ingress counters keep
+       a cell that no packet holds. Random one-bank runs of 600 cycles lost 9 to 19 refunds.
+     - serious
+     - Releases and refunds wait in an 18-input source queue and move into the coalescer in
+       order. A request is denied "ingress busy" while the queue plus the ingress accesses of the
+       last eight read edges reach 17, which keeps both at 18 or less, so nothing is lost.
+     - ``+test=cases`` and ``+test=release``: the case above with status register 0 read back,
+       random one-bank runs, counters read back through decisions
+   * - R4-2
+     - All pool sizes 1,048,575 and full-rate lossless charging with no releases. The used counts
+       stop at 2^20 - 1 while the counters hold more, the renewed charging after a partial
+       release overdraws a pool by 158,532 cells, and the full release counts 46 pool underflows.
+     - serious
+     - The used count has 21 bits and follows every charge (the largest size plus the largest
+       overdraw is below 2^21), and the read-pool reply returns it.
+     - ``+test=headroom``: the overdraw near 2^20 with used counts read back
+   * - R4-3
+     - The core reset asserted asynchronously and reached the eight slices hundreds of
+       picoseconds apart along the spine. A pin that fell just before the commit edge of an
+       egress-table write left the inner slices with the old word and the outer ones with the new.
+     - serious
+     - Both reset pins pass two plain flip-flops for both edges, so each synchronized reset is a
+       register output timed to its loads. The slices are reset at edge *c* + 2 and ``dec_ready``
+       is low from cycle *c* + 3.
+     - ``+test=reset``: the pin dropped at points within a cycle, ``dec_ready`` of all eight
+       pipelines and the decisions checked cycle by cycle
+   * - R4-4
+     - The flat timing check counted only insertion and skew as misses, so -20 ps of flat setup or
+       -3 ps of flat hold would have passed ``make signoff``.
+     - moderate
+     - A negative setup or hold slack of what a mode's SDC constrains is a miss, and so is a check
+       with no constrained path.
+     - ``make top-flat-timing-damaged``: a slow data path must miss setup and hold, a slow slice
+       tree insertion and skew
+   * - R4-5
+     - A queue of 12 with the reserve at 10: twenty cycles of bank-0 requests that the owner
+       denies, with releases on new bank-0 counters every cycle, leave five inputs in the queue.
+       The releases then arrive as fast as bank 0 drains, so the backlog stays, and requests on an
+       empty bank are denied in 4 of every 9 cycles.
+     - moderate
+     - Queue of 18 and reserve of 17, at which the same searches found no denial on other banks.
+       A larger backlog still holds them off while the releases last, which the specification
+       states.
+     - the review's searches; ``+test=release`` random one-bank runs
+   * - R4-6
+     - A request in cycle *c* + 2 of a core reset sees ``dec_ready`` high and is registered at the
+       edge that resets the slice, so it gets no decision.
+     - minor
+     - None. The slice takes the request at that edge and the reset clears it there, as for every
+       request in flight, and the specification lists it among the requests that get no decision.
+       Clearing ``dec_ready`` a cycle ahead would need a third synchronizer stage or a gate at
+       each pipeline port.
+     - ``+test=reset``
+   * - R4-7
+     - Slice status register 0 and the top's pool underflow register can no longer count under any
+       traffic, so a mutant in either survives every test.
+     - minor
+     - None. Both stay as indicators of a hardware fault, and the status table says what a count
+       means.
+     - not testable at the ports
+   * - R4-8
+     - The argument for the bound said that the coalescer is not full at the edge after a full
+       one, which a take-over breaks. The text also left open which reason a forced table slot
+       gives under the reserve, what the access count includes, whether a queued release folds,
+       the sweep's pool changes and the outputs at power-up.
+     - minor
+     - The argument now rests on occupancy urgency at a full coalescer, and each point has its
+       sentence in doc/interface.rst.
+     - specification text

@@ -65,10 +65,12 @@ slice_lane() {
 }
 
 # TOP LANE
-# The slice's bench is the top's, so only its coverage of the slice is run here.
+# The slice's bench is the top's, so only its coverage of the slice is run here. The flat timing
+# check runs on its own small test chip, which needs only the kit.
 top_lane() {
   step top_synth make top-synth TOP_CORES=$flow_cores
   step top_early make top-early
+  step flat_timing_test make test-flat-timing
   step coverage_slice signoff run signoff/adm_slice.toml --only lock,design,coverage -j $coverage_jobs \
     --out build/ci/signoff_slice
 }
@@ -89,7 +91,7 @@ wait $top_job
 cat build/ci/top_lane.out
 
 # A step that never reported counts as failed.
-expected=10
+expected=11
 passed=$(grep -c '^PASS' $results)
 failed=$(grep -c '^FAIL' $results)
 missing=$((expected - passed - failed))
