@@ -324,13 +324,16 @@ TOP_FINAL_NETLIST ?= $(TOP)/final/6_final.v
 TOP_FINAL_SPEF ?= $(TOP)/final/6_final.spef
 
 FLAT := $(TOP)/flat
+# Every session misses on insertion over 595 ps, skew over 100 ps, and a negative setup or hold slack
+# of what its mode's SDC constrains. report prints the slack without judging it.
+FLAT_SLACK := judge
 
 .PHONY: top-flat-timing
 top-flat-timing:
 	mkdir -p $(FLAT)
 	for mode in func shift; do for corner in slow fast; do \
 		MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
-		SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(FLAT)/$$mode/$$corner \
+		SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(FLAT)/$$mode/$$corner FLAT_SLACK=$(FLAT_SLACK) \
 		sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl > $(FLAT)/$$mode.$$corner.log 2>&1; \
 		grep '^FLAT' $(FLAT)/$$mode.$$corner.log; \
 		grep -q '^flat_timing: done' $(FLAT)/$$mode.$$corner.log || exit 1; \
@@ -339,20 +342,61 @@ top-flat-timing:
 
 # The same check before the top is routed: the clock tree stage's netlist with its placement estimate
 # of parasitics, beside the slice's final netlist and SPEF. The clock tree is built by then, so
-# insertion and skew over the chip can be judged, while setup and hold read as placement estimates.
+# insertion and skew over the chip are judged, while setup and hold read as placement estimates
+# and are printed only.
 TOP_ESTIMATE := $(TOP)/estimate
 $(TOP_ESTIMATE)/adm_top.v: $(TOP)/cts/4_cts.odb flow/adm_top/estimate.tcl
 	$(call run_backend_stage,estimate,$(TOP)/cts/4_cts.odb,$@)
 
 .PHONY: top-flat-estimate
 top-flat-estimate: $(TOP_ESTIMATE)/adm_top.v
-	$(MAKE) top-flat-timing TOP_FINAL_NETLIST=$< TOP_FINAL_SPEF=$(TOP_ESTIMATE)/adm_top_slow.spef FLAT=$(TOP_ESTIMATE)/flat
+	$(MAKE) top-flat-timing TOP_FINAL_NETLIST=$< TOP_FINAL_SPEF=$(TOP_ESTIMATE)/adm_top_slow.spef FLAT=$(TOP_ESTIMATE)/flat \
+		FLAT_SLACK=report
 
-# The chip check must fail when one slice's clock tree is three times as slow.
+# Each check must fail on its own bad input, in a session of func at SS. With one slice's clock tree
+# three times as slow the chip misses insertion and skew. With every data path three times as slow
+# at its latest and with no delay at its earliest it misses setup and hold, and the clock reads as
+# before.
+FLAT_TEST := $(TOP)/test
+flat_damaged = FLAT_DAMAGE="$(1)" MODE=func CORNER=slow TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
+	SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(FLAT_TEST)/$(2) \
+	sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl > $(FLAT_TEST)/$(2).log 2>&1
+
 .PHONY: top-flat-timing-damaged
 top-flat-timing-damaged:
-	mkdir -p $(TOP)/test
-	FLAT_DAMAGE=late_slice MODE=func CORNER=slow TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
-		SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) OUT=$(TOP)/test/flat_damaged \
-		sta -no_init -exit -threads $(TOP_THREADS) scripts/flat_timing.tcl > $(TOP)/test/flat_damaged.log 2>&1 || true
-	grep '^FLAT MISS' $(TOP)/test/flat_damaged.log
+	mkdir -p $(FLAT_TEST)
+	! $(call flat_damaged,late_slice,flat_damaged)
+	grep -q '^flat_timing: done' $(FLAT_TEST)/flat_damaged.log
+	grep '^FLAT MISS func slow clock clk: insertion' $(FLAT_TEST)/flat_damaged.log
+	grep '^FLAT MISS func slow clock clk: skew' $(FLAT_TEST)/flat_damaged.log
+	! $(call flat_damaged,late_data early_data,flat_damaged_data)
+	grep -q '^flat_timing: done' $(FLAT_TEST)/flat_damaged_data.log
+	grep '^FLAT MISS func slow setup: WNS -' $(FLAT_TEST)/flat_damaged_data.log
+	grep '^FLAT MISS func slow hold: WNS -' $(FLAT_TEST)/flat_damaged_data.log
+	! grep '^FLAT MISS func slow clock' $(FLAT_TEST)/flat_damaged_data.log
+
+# The check and its bad inputs on a small chip written as their own test input
+# (tests/cases/flat_timing), in seconds and with the kit alone: every session must pass on it as it
+# is, with the eight registers behind clock gates left out in shift, each bad input must miss as on
+# the final netlists and at the paths it damages, and a session with every path false must miss
+# setup and hold for want of a path.
+FLAT_CASE := tests/cases/flat_timing
+FLAT_CASE_OUT := build/flat_case
+FLAT_CASE_VARS := TOP_FINAL_NETLIST=$(FLAT_CASE)/adm_top.v TOP_FINAL_SPEF=$(FLAT_CASE)/adm_top.spef \
+	SLICE_FINAL_NETLIST=$(FLAT_CASE)/adm_slice.v SLICE_FINAL_SPEF=$(FLAT_CASE)/adm_slice.spef TOP_THREADS=1
+
+.PHONY: test-flat-timing
+test-flat-timing: $(KIT)/macros.mk
+	rm -rf $(FLAT_CASE_OUT)
+	$(MAKE) --no-print-directory top-flat-timing $(FLAT_CASE_VARS) FLAT=$(FLAT_CASE_OUT)/pass
+	test $$(grep -h '^FLAT [a-z]* [a-z]* \(setup\|hold\) worst path: [0-9]' $(FLAT_CASE_OUT)/pass/*.log | wc -l) -eq 8
+	grep -q '^FLAT shift slow chip clock clk: 8 sinks have no arrival' $(FLAT_CASE_OUT)/pass/shift.slow.log
+	$(MAKE) --no-print-directory top-flat-timing-damaged $(FLAT_CASE_VARS) FLAT_TEST=$(FLAT_CASE_OUT)/damaged
+	grep -q '^FLAT func slow chip clock clk: .* insertion [0-9.]* ps at u_slice_3/' $(FLAT_CASE_OUT)/damaged/flat_damaged.log
+	grep -q '^FLAT MISS func slow setup: WNS -.* at u_slice_[0-7]/r2/D from u_slice_[0-7]/r1/QN' $(FLAT_CASE_OUT)/damaged/flat_damaged_data.log
+	grep -q '^FLAT MISS func slow hold: WNS -.* at u_slice_[0-7]/r0/D from t_in/QN' $(FLAT_CASE_OUT)/damaged/flat_damaged_data.log
+	! FLAT_DAMAGE=no_paths MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CASE)/adm_top.v TOP_SPEF=$(FLAT_CASE)/adm_top.spef \
+		SLICE_NETLIST=$(FLAT_CASE)/adm_slice.v SLICE_SPEF=$(FLAT_CASE)/adm_slice.spef OUT=$(FLAT_CASE_OUT)/no_paths \
+		sta -no_init -exit -threads 1 scripts/flat_timing.tcl > $(FLAT_CASE_OUT)/no_paths.log 2>&1
+	grep '^FLAT MISS func slow setup: no constrained path' $(FLAT_CASE_OUT)/no_paths.log
+	grep '^FLAT MISS func slow hold: no constrained path' $(FLAT_CASE_OUT)/no_paths.log
