@@ -54,8 +54,8 @@ class adm_model;
   // Releases and refunds wait here, oldest first, until they move into the coalescer. A request
   // is denied "ingress busy" when the inputs waiting here (q) and its slice's ingress accesses at
   // the last eight read edges (a) reach SQ_RESERVE at the start of its read cycle.
-  localparam int SQ_DEPTH = 12;
-  localparam int SQ_RESERVE = 10;
+  localparam int SQ_DEPTH = 18;
+  localparam int SQ_RESERVE = 17;
   int sq_n [8];
   int sq_idx [8][SQ_DEPTH];
   int sq_r [8][SQ_DEPTH];
@@ -165,7 +165,7 @@ class adm_model;
   int n_group_multi = 0;
   int n_urgent_ing = 0;
   int n_urgent_egr = 0;
-  int n_qa_busy = 0;                    // requests denied "ingress busy" by q + a >= 10
+  int n_qa_busy = 0;                    // requests denied "ingress busy" by q + a >= SQ_RESERVE
   int n_qa_busy_slice [8];
   int qa_max = 0;                       // largest q + a at the start of a read cycle with a request
   int n_sq_wait = 0;                    // releases and refunds that did not move at the edge they came

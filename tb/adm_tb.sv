@@ -2620,36 +2620,39 @@ module adm_tb;
   endtask
 
   // The timeline of the one-bank case at pipes 0 and 2 to 7, on counters of ingress bank 0 drawn
-  // at random for each pipe: 16 packets admitted in cycles 0 to 15 and released in cycles 40 to 55,
-  // and a packet refunded by owner 1 in each cycle from 40 to 79. The admitted packets of the seven
-  // pipes go to seven owners, a different one for each pipe in every cycle, so that no owner gets
-  // two releases a cycle.
-  // Mode 1 (twin): packet 9 is on the counter of packet 3. Its release comes at the edge at which
-  // the entry of packet 3 drains from 7 entries and takes over its place, and the refund of that
-  // edge fills the last free place. The next cycle starts with 8 entries, and the release of packet
-  // 10, a new key, must wait; before the source queue it was lost.
-  // Mode 2 (reserve): from cycle 45, 46 or 47 on, drawn for each pipe, the requests ask for the
-  // other banks of ports 0 to 3 and are admitted at owner 0, which holds them to the end. Bank 0
-  // drains one entry an edge, the releases and the refunds of cycles 40 to 46 come two an edge,
-  // and the requests on the empty banks keep their ingress accesses, so q + a reaches 10 near
-  // cycle 51 and the reserve denies requests.
+  // at random for each pipe: packets admitted one a cycle from cycle 0 and released one a cycle
+  // from cycle 40, and a packet refunded by owner 1 in each cycle from 40 to 79. The admitted
+  // packets of the seven pipes go to seven owners, a different one for each pipe in every cycle,
+  // so that no owner gets two releases a cycle.
+  // Mode 1 (twin), 16 packets: packet 9 is on the counter of packet 3. Its release comes at the
+  // edge at which the entry of packet 3 drains from 7 entries and takes over its place, and the
+  // refund of that edge fills the last free place. The next cycle starts with 8 entries, and the
+  // release of packet 10, a new key, must wait; before the source queue it was lost.
+  // Mode 2 (reserve), 32 packets on distinct counters: from cycle 45, 46 or 47 on, drawn for each
+  // pipe, the refunded requests ask for the other banks of ports 0 to 3. Bank 0 drains one entry
+  // an edge while a release with a new key comes every edge, so the refunds of cycles 40 to 46
+  // stay in the source queue, and the refunds of the other banks queue up behind them while their
+  // banks, empty, keep giving the requests ingress accesses. q + a then grows by one an edge until
+  // the reserve denies requests, near cycle 60.
   task automatic refund_train(int mode);
     int owners [7] = '{0, 2, 3, 4, 5, 6, 7};
     int keys [8][$];
     int others [$];
     int turn [8];
-    bit [31:0] first [8][16];
+    int packets = (mode == 2) ? 32 : 16;
+    int last = (release_at + packets > 80) ? release_at + packets : 80;
+    bit [31:0] first [8][32];
     for (int a = 0; a < 32; a++)
       if (((a[7:3] ^ a[2:0]) & 3) != 0) others.push_back(a);
     for (int i = 0; i < 8; i++) begin
       keys[i] = bank0_shuffle();
       turn[i] = (mode == 2) ? b.rnd(45, 47) : 80;
     end
-    for (int t = 0; t < ((release_at + 16 > 80) ? release_at + 16 : 80); t++) begin
+    for (int t = 0; t < last; t++) begin
       for (int i = 0; i < 8; i++) begin
         int n = (i == 0) ? 0 : i - 1;
         if (i == 1) continue;              // seven pipes for the seven owners that admit
-        if (t < 16) begin
+        if (t < packets) begin
           int o = owners[(n + t) % 7];
           int a = keys[i][(mode == 1 && t == 9) ? 3 : t];
           first[i][t] = b.request(a / 8, a % 8, o * 32 + b.rnd(0, 3), b.rnd(0, 7), 0, b.rnd(1, 20));
@@ -2657,12 +2660,12 @@ module adm_tb;
           b.nx_ed[i] = first[i][t];
         end else if (t >= turn[i] && t < 80) begin
           b.nx_ev[i] = 1;
-          b.nx_ed[i] = mix_request(others[b.rnd(0, others.size() - 1)], 2);
+          b.nx_ed[i] = mix_request(others[b.rnd(0, others.size() - 1)], 1);
         end else if (t >= 40 && t < 80) begin
           b.nx_ev[i] = 1;
-          b.nx_ed[i] = mix_request(keys[i][16 + (t - 40)], 1);
+          b.nx_ed[i] = mix_request(keys[i][packets + (t - 40)], 1);
         end
-        if (t >= release_at && t < release_at + 16) b.release_now(i, first[i][t - release_at]);
+        if (t >= release_at && t < release_at + packets) b.release_now(i, first[i][t - release_at]);
       end
       tick();
     end
@@ -2706,9 +2709,9 @@ module adm_tb;
     zero_list(addrs, 0);
     probe_zero("one-bank random", 8'hFF, addrs);
     ticks(model.lag);
-    $display("INFO one-bank random: %0d inputs waited, at most %0d at once; %0d waited after a take-over left the coalescer full (%0d of them releases); %0d requests denied by q + a >= 10",
+    $display("INFO one-bank random: %0d inputs waited, at most %0d at once; %0d waited after a take-over left the coalescer full (%0d of them releases); %0d requests denied by q + a >= %0d",
              model.n_sq_wait - wait0, model.sq_max, model.n_full_takeover_wait - full0, model.n_full_takeover_rel - rel0,
-             model.n_qa_busy - qa0);
+             model.n_qa_busy - qa0, adm_model::SQ_RESERVE);
     $display("INFO one-bank random: %0d inputs waited with the coalescer full at the edge start, %0d take-overs with all 8 places in use",
              model.n_sq_full_wait - sfw0, model.n_takeover_full_ing - tf0);
     if (model.n_sq_wait == wait0) fail("one-bank random: no release or refund waited in the source queue");
@@ -2728,17 +2731,17 @@ module adm_tb;
     model.sq_max = 0;
     model.qa_max = 0;
     refund_train(2);
-    $display("INFO source reserve: the train of cycles 40 to 79 gives %0d requests denied by q + a >= 10", model.n_qa_busy - qa0);
+    $display("INFO source reserve: the train gives %0d requests denied by q + a >= %0d", model.n_qa_busy - qa0, adm_model::SQ_RESERVE);
     source_rounds(6, 80, 1);
     status0_all("source reserve");
     zero_list(addrs, 1);
     probe_zero("source reserve", 8'hFF, addrs);
     ticks(model.lag);
-    $display("INFO source reserve: %0d requests denied by q + a >= 10 (%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d by slice in the run), largest q + a %0d, %0d inputs waited, at most %0d at once",
-             model.n_qa_busy - qa0, model.n_qa_busy_slice[0], model.n_qa_busy_slice[1], model.n_qa_busy_slice[2],
+    $display("INFO source reserve: %0d requests denied by q + a >= %0d (%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d by slice in the run), largest q + a %0d, %0d inputs waited, at most %0d at once",
+             model.n_qa_busy - qa0, adm_model::SQ_RESERVE, model.n_qa_busy_slice[0], model.n_qa_busy_slice[1], model.n_qa_busy_slice[2],
              model.n_qa_busy_slice[3], model.n_qa_busy_slice[4], model.n_qa_busy_slice[5], model.n_qa_busy_slice[6],
              model.n_qa_busy_slice[7], model.qa_max, model.n_sq_wait - wait0, model.sq_max);
-    if (model.n_qa_busy == qa0) fail("source reserve: no request was denied by q + a >= 10");
+    if (model.n_qa_busy == qa0) fail($sformatf("source reserve: no request was denied by q + a >= %0d", adm_model::SQ_RESERVE));
     if (model.sq_max < 2) fail("source reserve: the source queue never held two inputs");
   endtask
 
@@ -2982,8 +2985,8 @@ module adm_tb;
       fail("model still holds open transfers or reads at the end");
       model.report_open();
     end
-    $display("INFO %s: source queues: %0d requests denied by q + a >= 10, %0d inputs waited, at most %0d at once, %0d lost",
-             test, model.n_qa_busy, model.n_sq_wait, model.sq_max, model.n_sq_overflow);
+    $display("INFO %s: source queues: %0d requests denied by q + a >= %0d, %0d inputs waited, at most %0d at once, %0d lost",
+             test, model.n_qa_busy, adm_model::SQ_RESERVE, model.n_sq_wait, model.sq_max, model.n_sq_overflow);
     $display("INFO %s: %0d decisions, %0d admitted, reasons %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d, cycles %0d",
              test, model.n_dec, model.n_admit, model.n_reason[0], model.n_reason[1], model.n_reason[2],
              model.n_reason[3], model.n_reason[4], model.n_reason[5], model.n_reason[6], model.n_reason[7], cycle);
