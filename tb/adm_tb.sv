@@ -2579,9 +2579,9 @@ module adm_tb;
       int keys [8][$];
       int spell [8];
       bit away [8];
-      int fill = b.rnd(8, 24), gap = b.rnd(0, 20), mix = b.rnd(30, 70);
+      int fill = spells ? b.rnd(16, 32) : b.rnd(8, 24), gap = b.rnd(0, 20), mix = b.rnd(30, 70);
       for (int i = 0; i < 8; i++) begin
-        int n = b.rnd(8, 20);
+        int n = spells ? b.rnd(32, 64) : b.rnd(8, 20);
         keys[i] = bank0_shuffle();
         while (keys[i].size() > n) void'(keys[i].pop_back());
         spell[i] = b.rnd(4, 10);
@@ -2606,7 +2606,7 @@ module adm_tb;
           end
           if (b.rnd(1, 100) <= mix_pct) begin
             b.nx_ev[i] = 1;
-            if (away[i]) b.nx_ed[i] = mix_request(others[b.rnd(0, others.size() - 1)], 2);
+            if (away[i]) b.nx_ed[i] = mix_request(others[b.rnd(0, others.size() - 1)], 1);
             else b.nx_ed[i] = mix_request(keys[i][b.rnd(0, keys[i].size() - 1)], (b.rnd(1, 100) <= refund_pct) ? 1 : 0);
           end
         end
