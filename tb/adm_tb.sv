@@ -2528,25 +2528,24 @@ module adm_tb;
   // 70 cycles in which each pipe sends a request on its counters in mix_pct percent of the cycles,
   // refund_pct percent of them towards owner 1 and refunded, and releases one packet a cycle that
   // it holds. Releases go out at most one to an owner a cycle, so they keep the release bound.
-  // With spells set, each pipe in that part alternates spells of 4 to 10 cycles on its bank-0
-  // counters with spells of 8 to 14 cycles on the other banks of ports 0 to 3. Those requests are
-  // admitted towards owner 0, whose packets are held to the end of the part, so the other banks
-  // stay free and every such request has an ingress access, while the releases and the refunds of
-  // the bank-0 spells fill the coalescer.
-  localparam int HOLD_OWNER = 0;
+  // With spells set, a round picks 32 to 64 counters and admits 16 to 32 packets, so that the
+  // releases keep naming new counters, and each pipe alternates spells of 4 to 10 cycles on its
+  // bank-0 counters with spells of 8 to 14 cycles of refunded requests on the other banks of ports
+  // 0 to 3. Their refunds queue behind the releases while their banks keep giving ingress accesses.
 
-  // kind 0: admitted at owners 2 to 7; 1: refunded by owner 1; 2: admitted at owner 0 and held
+  // kind 0: admitted at owners 0 and 2 to 7; 1: refunded by owner 1
   function automatic bit [31:0] mix_request(int a, int kind);
-    int o = HOLD_OWNER;
-    if (kind == 1) o = OB_REFUND_OWNER;
-    if (kind == 0) o = b.rnd(2, 7);
+    int o = OB_REFUND_OWNER;
+    if (kind == 0) begin
+      o = b.rnd(0, 6);
+      if (o >= OB_REFUND_OWNER) o++;
+    end
     return b.request(a / 8, a % 8, o * 32 + b.rnd(0, (o == 2) ? 7 : 3), b.rnd(0, 7), 0, b.rnd(1, 20));
   endfunction
 
-  // one stored packet for each pipe that holds one, none for owner 0, no two to one owner
+  // one stored packet for each pipe that holds one, no two to one owner
   function automatic void mix_releases(int t);
     bit [7:0] taken = 0;
-    taken[HOLD_OWNER] = 1;
     for (int m = 0; m < 8; m++) begin
       int i = (m + t) % 8;
       for (int k = 0; k < 8; k++) begin
