@@ -2410,8 +2410,8 @@ module adm_tb;
   bit one_bank_ready = 0;
   int mix_pct = 100;                     // request rate of the random parts at each pipe, in percent
   // +source_quiet moves the releases of the trains past their refunds and cuts the request rate
-  // of the random parts to a quarter, so that no input needs to wait: the checks that the parts
-  // reach their corners must then fail
+  // of the random parts to a quarter, so that inputs seldom need to wait and the checks that the
+  // parts reach their corners must fail (part 15 at seed 1 needs +mix_pct=20 as well)
   int release_at = 40;                   // first release cycle of the trains
 
   task automatic one_bank_tables();
