@@ -92,7 +92,7 @@ module adm_top (
   logic [7:0]         pool_index;
   logic [19:0]        size_wdata;
   logic [19:0]        pool_size;
-  logic [19:0]        pool_used;
+  logic [20:0]        pool_used;
   logic [15:0]        pool_underflow;
 
   // RESETS

@@ -25,7 +25,7 @@ module cfg_master (
   output logic [7:0]       pool_index,
   output logic [19:0]      size_wdata,
   input  logic [19:0]      pool_size,
-  input  logic [19:0]      pool_used,
+  input  logic [20:0]      pool_used,
   input  logic [15:0]      pool_underflow
 );
 
@@ -114,7 +114,7 @@ module cfg_master (
         end
         4'd6: begin
           start_words  = 2'd2;
-          start_result = {12'd0, pool_used, 12'd0, pool_size};
+          start_result = {11'd0, pool_used, 12'd0, pool_size};
         end
         4'd7: begin
           start_words = 2'd1;

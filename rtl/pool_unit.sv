@@ -10,16 +10,17 @@ module pool_unit (
   input  logic [7:0]        pool_index,
   input  logic [19:0]       size_wdata,
   output logic [19:0]       pool_size,
-  output logic [19:0]       pool_used,
+  output logic [20:0]       pool_used,
   output logic [15:0]       underflow_count
 );
 
   localparam int POOLS = 5;
+  localparam int USED  = 21;               // used count: any 20-bit size plus the largest overdraw
   localparam int WIDTH = 28;               // used count plus eight 24-bit deltas, signed
 
   logic [POOLS-1:0][WIDTH-1:0] sum_q;      // carry-save pair of the delta sum
   logic [POOLS-1:0][WIDTH-1:0] carry_q;
-  logic [POOLS-1:0][19:0]      used_q;
+  logic [POOLS-1:0][USED-1:0]  used_q;
   logic [POOLS-1:0][19:0]      free_q;
   logic [POOLS-1:0][19:0]      size_q;
   logic [POOLS-1:0][19:0]      size_next;
@@ -28,10 +29,9 @@ module pool_unit (
 
   logic [POOLS-1:0][WIDTH-1:0] delta_sum;
   logic [POOLS-1:0][WIDTH-1:0] delta_carry;
-  logic [POOLS-1:0][19:0]      used_next;
+  logic [POOLS-1:0][USED-1:0]  used_next;
   logic [POOLS-1:0][19:0]      free_next;
   logic [POOLS-1:0]            underflow;
-  logic [POOLS-1:0]            saturate;
   logic [2:0]                  underflows;
   logic [16:0]                 underflow_sum;
 
@@ -97,13 +97,13 @@ module pool_unit (
     assign remain_written = WIDTH'(size_wdata) - WIDTH'(used_q[p]) - sum_q[p] - carry_q[p];
     assign remain         = write ? remain_written : remain_kept;
 
+    // The used count follows every charge and saturates only at 0. A pool is overdrawn by at most
+    // 8 slices x 5 cycles x 2047 cells (81,880) above its size, so with any 20-bit size the total
+    // stays below 2^21 and its bits above the used count are zero whenever it is not negative.
+    // The free count is 0 from used >= size, and otherwise below the size, so 20 bits hold it.
     assign underflow[p] = total[WIDTH-1];
-    assign saturate[p]  = |total[WIDTH-2:20];
-    assign used_next[p] = underflow[p] ? 20'd0
-                        : saturate[p]  ? 20'hfffff
-                        : total[19:0];
+    assign used_next[p] = underflow[p] ? '0 : total[USED-1:0];
     assign free_next[p] = underflow[p]     ? size_next[p]
-                        : saturate[p]      ? 20'd0
                         : remain[WIDTH-1]  ? 20'd0
                         : remain[19:0];
   end
@@ -132,7 +132,7 @@ module pool_unit (
 
   always_comb begin
     pool_size = 20'd0;
-    pool_used = 20'd0;
+    pool_used = '0;
     for (int p = 0; p < POOLS; p++) begin
       if (pool_index == 8'(p)) begin
         pool_size = size_q[p];
