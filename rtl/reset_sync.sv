@@ -1,20 +1,19 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer with synchronous assertion and release through two plain flip-flops.
 module reset_sync (
   input  logic clk,
-  input  logic arst_n,
+  input  logic arst_n,                 // reset pin, asynchronous to clk
   output logic rst_n
 );
 
-  logic meta_q;
-
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      meta_q <= 1'b0;
-      rst_n  <= 1'b0;
-    end else begin
-      meta_q <= 1'b1;
-      rst_n  <= meta_q;
-    end
-  end
+  // The pin enters the D pin of the first flop like any foreign signal, with no asynchronous clear
+  // or set, so the output is an ordinary register of clk and is timed as one. It follows the pin
+  // one edge after the first edge that samples the new level: with edge c the first to sample the
+  // pin low, the output is low from edge c + 1, so the logic it resets is reset at edge c + 2.
+  sync_2ff u_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (arst_n),
+    .q     (rst_n)
+  );
 
 endmodule
