@@ -1,13 +1,17 @@
 source [file join [file dirname [info script]] .. common scan.tcl]
 
 # FLOP SWAP
-# Every DFFHQN of the top becomes the SDFH of the same drive and Vt, which behaves as DFFHQN while
-# SE is low. SI stays open until the chains are stitched after global placement.
+# Every DFFHQN of the top but those of the reset synchronizers becomes the SDFH of the same drive
+# and Vt, which behaves as DFFHQN while SE is low. SI stays open until the chains are stitched
+# after global placement.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# The two reset synchronizers stay out of scan. Their flops carry an asynchronous reset, which no
-# ASAP7 scan flop has, and the reset they release must not move while a chain shifts.
+# The two reset synchronizers stay out of scan, whatever their cells. The core reset they drive
+# reaches every slice's rst_n and the top's registers, and the management reset the management
+# logic, so a synchronizer flop in a chain would put the shifted stream on that reset; it must not
+# move while a chain shifts. Their flops are plain DFFHQN like the rest, so the list is read before
+# any swap.
 set unscanned_patterns {u_core_reset_sync/* u_mgmt_reset_sync/*}
 
 set swapped 0
@@ -17,16 +21,18 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     if {[$master isBlock] || ![$master isSequential]} continue
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set listed 0
-        foreach pattern $unscanned_patterns {
-            if {[string match $pattern $name]} {
-                set listed 1
-            }
+    set listed 0
+    foreach pattern $unscanned_patterns {
+        if {[string match $pattern $name]} {
+            set listed 1
         }
-        if {$listed} {
-            lappend unscanned $name
-        } elseif {![string match SDFH* [$master getName]]} {
+    }
+    if {$listed} {
+        lappend unscanned $name
+        continue
+    }
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        if {![string match SDFH* [$master getName]]} {
             lappend others "$name ([$master getName])"
         }
         continue
