@@ -1,4 +1,4 @@
-// Scan flops, clock gates and reset flops of ASAP7 for the shift simulation.
+// Scan flops, clock gates and reset synchronizer flops of ASAP7 for the shift simulation.
 `timescale 1ns / 1ps
 
 // QN changes 1 ps after the edge, so that no flop sees its neighbour's new value through the
@@ -45,7 +45,25 @@ endmodule
 `CLOCK_GATE(ICGx2_ASAP7_75t_SL)
 `CLOCK_GATE(ICGx3_ASAP7_75t_SL)
 
-// Reset synchronizer flops of the top, outside scan. RESETN low sets QN, SETN low clears it.
+// Reset synchronizer flops of the top, outside scan: plain DFFHQN since both edges of the reset
+// pins are synchronized, in any drive and Vt that repair may give them.
+`define PLAIN_FLOP(name) \
+module name (input CLK, input D, output reg QN); \
+    always @(posedge CLK) QN <= `CLOCK_TO_Q ~D; \
+endmodule
+
+`PLAIN_FLOP(DFFHQNx1_ASAP7_75t_L)
+`PLAIN_FLOP(DFFHQNx2_ASAP7_75t_L)
+`PLAIN_FLOP(DFFHQNx3_ASAP7_75t_L)
+`PLAIN_FLOP(DFFHQNx1_ASAP7_75t_R)
+`PLAIN_FLOP(DFFHQNx2_ASAP7_75t_R)
+`PLAIN_FLOP(DFFHQNx3_ASAP7_75t_R)
+`PLAIN_FLOP(DFFHQNx1_ASAP7_75t_SL)
+`PLAIN_FLOP(DFFHQNx2_ASAP7_75t_SL)
+`PLAIN_FLOP(DFFHQNx3_ASAP7_75t_SL)
+
+// The same flops in netlists built before that, with an asynchronous clear and set. RESETN low
+// sets QN, SETN low clears it.
 `define RESET_FLOP(name) \
 module name (input CLK, input D, input RESETN, input SETN, output reg QN); \
     always @(posedge CLK or negedge RESETN or negedge SETN) \
