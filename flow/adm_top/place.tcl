@@ -30,7 +30,7 @@ global_placement -skip_io -density 0.60 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 # The functional SDC holds scan_en at 0. It is freed before repair, so that the enable gets its
-# buffer tree over the 1,547 SE pins and the shift paths are timed from here on.
+# buffer tree over the 1,552 SE pins and the shift paths are timed from here on.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 unset_case_analysis [get_ports scan_en]
 
