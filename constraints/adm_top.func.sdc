@@ -60,14 +60,10 @@ set_false_path -setup -to [get_pins {u_slice_*/scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # RESETS
-# Both resets are asynchronous at the pins. Each enters a plain two-flop synchronizer of its own
-# clock on the first flop's D pin, with no asynchronous clear or set, so the synchronized reset is a
-# register of clk or mgmt_clk, and its paths to the slices' rst_n and to every other reset load are
-# timed as register paths. Only the wire from each pin to its first flop has a source with no clock.
-# It is bounded by one period of the capturing clock, so that it is constrained and buffered like
-# any signal and a pin's edge reaches the synchronizer within one period; the synchronizer takes the
-# edge at whichever clock edge first samples it, and its second flop resolves a first flop that
-# samples during the change. Hold is not checked on a path whose source has no clock.
+# Both resets are asynchronous at the pins and enter plain two-flop synchronizers of their own clock,
+# so the synchronized resets are registers and their loads are timed as register paths. The wire
+# from each pin to its first flop is bounded by one period of that clock, and hold is not checked on
+# a path whose source has no clock.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports mgmt_rst_n]

@@ -51,11 +51,9 @@ set_output_delay {*}$management -max 2000 [get_ports {mgmt_in_ready mgmt_out_val
 set_output_delay {*}$management -min 0 [get_ports {mgmt_in_ready mgmt_out_valid mgmt_out_data* mgmt_out_last}]
 
 # RESETS
-# Both resets are asynchronous at the pins and enter plain two-flop synchronizers of their own
-# clock on the first flop's D pin, with no asynchronous clear or set. The synchronizers stay out of
-# scan, so the resets they drive hold still while the chains shift, and their outputs are timed as
-# register paths. Only the wire from each pin to its first flop has a source with no clock: it is
-# bounded by one shift period, and hold is not checked on a path whose source has no clock.
+# Both resets are asynchronous at the pins and enter plain two-flop synchronizers, which stay out of
+# scan, so the resets hold still while the chains shift. The wire from each pin to its first flop
+# is bounded by one shift period, and hold is not checked on a path whose source has no clock.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports mgmt_rst_n]

@@ -450,7 +450,7 @@ Scan flops are swapped in by an odb script after synthesis and stitched by locat
 In ``slice-place-dfa83bf`` the slice's 6,626 scan flops form eight chains of 828 or 829 flops.
 In ``top-scan-2e386bf`` the top's 1,547 scan flops give each of chains 0 to 7 a band of 135 ahead
 of ``u_slice_0`` and chain 8 all 467 ``mgmt_clk`` flops. The four flops of the two reset
-synchronizers have an asynchronous reset and stay out of scan.
+synchronizers stay out of scan, so the resets they drive hold still while the chains shift.
 
 Power
 -----

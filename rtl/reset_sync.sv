@@ -1,4 +1,4 @@
-// Reset synchronizer with synchronous assertion and release through two plain flip-flops.
+// Two-flop synchronizer for both edges of a reset pin.
 module reset_sync (
   input  logic clk,
   input  logic arst_n,                 // reset pin, asynchronous to clk
@@ -7,12 +7,9 @@ module reset_sync (
 
   logic meta_q;
 
-  // The pin enters the D pin of the first flop like any foreign signal, with no asynchronous clear
-  // or set, so the output is an ordinary register of clk and is timed as one. It follows the pin
-  // one edge after the first edge that samples the new level: with edge c the first to sample the
-  // pin low, the output is low from edge c + 1, so the logic it resets is reset at edge c + 2.
-  // The flops are written here rather than through sync_2ff, whose reset input would put a gate
-  // tied high between the pin and the first flop in the top's hierarchical netlist.
+  // No asynchronous clear, so the reset asserts at an edge and is timed to its loads like any
+  // register. The flops are written here because sync_2ff's reset input leaves a tied gate on the
+  // pin's path in the hierarchical netlist.
   always_ff @(posedge clk) begin
     meta_q <= arst_n;
     rst_n  <= meta_q;
