@@ -473,7 +473,7 @@ access. A request whose table slot is forced is denied "table busy" even when an
 takes its ingress bank. A request denied "table busy" (below) has no ingress access either, and its bank serves
 case 3.
 
-Releases and refunds reach the coalescer through the source queue, which holds up to 18 inputs in
+Releases and refunds reach the coalescer through the source queue, which holds up to 12 inputs in
 arrival order. At each edge the waiting inputs, oldest first, then the edge's release, then its
 refund are offered to the coalescer, and at most two of them move in (Coalescer rules). Those that
 do not move wait in the queue. A release therefore enters at edge 1 or later and a refund at edge 9
@@ -482,12 +482,12 @@ or later, and an input that waits in the queue is not folded into an enqueue's w
 A refund can come back for any request that had an ingress access at one of the last eight read
 edges, since it is offered eight edges after that access. Let *q* be the number of inputs in the
 source queue and *a* the number of ingress accesses at the last eight read edges, whatever the
-ingress test decided, both at the start of a request's read cycle. When *q* + *a* >= 17 the
+ingress test decided, both at the start of a request's read cycle. When *q* + *a* >= 10 the
 request is denied "ingress busy" (or "table busy" when its table slot is forced) and has no ingress
-access, whatever its bank. This keeps *q* + *a* at 18 or less:
+access, whatever its bank. This keeps *q* + *a* at 11 or less:
 
-- below 17, *q* + *a* grows by at most two at an edge (a release and an access);
-- from 17 up no request takes a bank, so every bank with an entry drains one, and *q* + *a* grows
+- below 10, *q* + *a* grows by at most two at an edge (a release and an access);
+- from 10 up no request takes a bank, so every bank with an entry drains one, and *q* + *a* grows
   by one at most, only at an edge at which nothing moves in;
 - nothing moves in only at an edge that starts with the coalescer full. Its entries are then all
   urgent, so one leaves, and the coalescer is full again at the next edge only if two inputs move
@@ -497,7 +497,7 @@ The queue therefore never overflows, and no release or refund is lost at the sou
 load the queue is almost always empty and *a* is at most 8, so the rule denies nothing. Once a
 burst of refunds has left inputs in the queue, releases that keep naming new counters of one bank
 arrive exactly as fast as that bank drains, so the inputs stay queued. Requests on every bank are
-then denied whenever *q* + *a* reaches 17, until the releases pause or repeat a counter.
+then denied whenever *q* + *a* reaches 10, until the releases pause or repeat a counter.
 
 Owner pipeline
 --------------
@@ -835,7 +835,7 @@ Where requests meet
      - every bank with an entry drains one, ahead of groups
    * - source coalescer full
      - the input waits in the source queue; requests are denied "ingress busy" while the queue and
-       the possible refunds reach 17
+       the possible refunds reach 10
    * - owner coalescer full
      - queue heads wait; a release that finds its lane queue full is lost and counted
    * - core reset, then the first cycle of ``dec_ready``

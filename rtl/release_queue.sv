@@ -1,10 +1,10 @@
 // Ordered queue of releases and refunds in front of the source coalescer, with the refund reserve.
 module release_queue #(
-  parameter int DEPTH   = 18,
+  parameter int DEPTH   = 12,
   parameter int KEY_W   = 8,
   parameter int VALUE_W = 11,
   parameter int WINDOW  = 8,   // read edges whose accesses can still be refunded
-  parameter int RESERVE = 17   // queue plus possible refunds that stops every access
+  parameter int RESERVE = 10   // queue plus possible refunds that stops every access
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

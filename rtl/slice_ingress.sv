@@ -157,11 +157,11 @@ module slice_ingress (
   // Releases and refunds that find no place in the coalescer wait here in order. Requests are
   // held off while the queue and the refunds still possible could outgrow it.
   release_queue #(
-    .DEPTH   (18),
+    .DEPTH   (12),
     .KEY_W   (8),
     .VALUE_W (11),
     .WINDOW  (8),
-    .RESERVE (17)
+    .RESERVE (10)
   ) u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
