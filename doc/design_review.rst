@@ -382,9 +382,9 @@ ones above, which worked cases through the specification and a cycle model of th
        drain after the high mark, and five refunds find no place, so five ingress counters keep
        a cell that no packet holds. Random one-bank runs of 600 cycles lost 9 to 19 refunds.
      - serious
-     - Releases and refunds wait in an 18-input source queue and move into the coalescer in
+     - Releases and refunds wait in a 12-input source queue and move into the coalescer in
        order. A request is denied "ingress busy" while the queue plus the ingress accesses of the
-       last eight read edges reach 17, which keeps both at 18 or less, so nothing is lost.
+       last eight read edges reach 10, which keeps both at 11 or less, so nothing is lost.
      - ``+test=cases`` and ``+test=release``: the case above with status register 0 read back,
        random one-bank runs, counters read back through decisions
    * - R4-2
@@ -414,15 +414,16 @@ ones above, which worked cases through the specification and a cycle model of th
      - ``make top-flat-timing-damaged``: a slow data path must miss setup and hold, a slow slice
        tree insertion and skew
    * - R4-5
-     - A queue of 12 with the reserve at 10: twenty cycles of bank-0 requests that the owner
-       denies, with releases on new bank-0 counters every cycle, leave five inputs in the queue.
-       The releases then arrive as fast as bank 0 drains, so the backlog stays, and requests on an
-       empty bank are denied in 4 of every 9 cycles.
+     - Twenty cycles of bank-0 requests that the owner denies, with releases on new bank-0
+       counters every cycle, leave five inputs in the source queue. The releases then arrive as
+       fast as bank 0 drains, so the backlog stays, and requests on an empty bank are denied in 4
+       of every 9 cycles while the releases last.
      - moderate
-     - Queue of 18 and reserve of 17, at which the same searches found no denial on other banks.
-       A larger backlog still holds them off while the releases last, which the specification
-       states.
-     - the review's searches; ``+test=release`` random one-bank runs
+     - None in the design. A queue of 18 with the reserve at 17 avoided the hold-off in the
+       same searches, but added 2.8% of cell area to the slice and read 32 ps worse at global
+       route, where the slice has no margin. The specification states the effect, which needs
+       releases that name new counters of one bank every cycle.
+     - the review's searches
    * - R4-6
      - A request in cycle *c* + 2 of a core reset sees ``dec_ready`` high and is registered at the
        edge that resets the slice, so it gets no decision.
