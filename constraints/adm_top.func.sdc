@@ -60,9 +60,10 @@ set_false_path -setup -to [get_pins {u_slice_*/scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # RESETS
-# Both resets are asynchronous at the pins and enter two-flop synchronizers in their own domain.
-# The bound is one period of the capturing clock, and hold is not checked on a path whose source
-# has no clock.
+# Both resets are asynchronous at the pins and enter plain two-flop synchronizers of their own clock,
+# so the synchronized resets are registers and their loads are timed as register paths. The wire
+# from each pin to its first flop is bounded by one period of that clock, and hold is not checked on
+# a path whose source has no clock.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports mgmt_rst_n]
