@@ -54,8 +54,8 @@ class adm_model;
   // Releases and refunds wait here, oldest first, until they move into the coalescer. A request
   // is denied "ingress busy" when the inputs waiting here (q) and its slice's ingress accesses at
   // the last eight read edges (a) reach SQ_RESERVE at the start of its read cycle.
-  localparam int SQ_DEPTH = 18;
-  localparam int SQ_RESERVE = 17;
+  localparam int SQ_DEPTH = 12;
+  localparam int SQ_RESERVE = 10;
   int sq_n [8];
   int sq_idx [8][SQ_DEPTH];
   int sq_r [8][SQ_DEPTH];

@@ -2632,7 +2632,7 @@ module adm_tb;
   // an edge while a release with a new key comes every edge, so the refunds of cycles 40 to 46
   // stay in the source queue, and the refunds of the other banks queue up behind them while their
   // banks, empty, keep giving the requests ingress accesses. q + a then grows by one an edge until
-  // the reserve denies requests, near cycle 60.
+  // the reserve denies requests.
   task automatic refund_train(int mode);
     int owners [7] = '{0, 2, 3, 4, 5, 6, 7};
     int keys [8][$];
