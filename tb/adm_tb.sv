@@ -467,9 +467,10 @@ module adm_tb;
   // RESET TIMING ON THE MANAGEMENT SIDE
   // mgmt_rst_n passes two flip-flops on mgmt_clk for both of its edges. With m the first mgmt_clk
   // edge that samples it low, the management logic enters reset at edge m + 2, so mgmt_in_ready is
-  // low from cycle m + 3; with m' the first edge that samples it high, the logic leaves reset at
-  // edge m' + 2, so mgmt_in_ready stays low through cycle m' + 2 at least (the handshake with the
-  // core side may hold it longer). The counts below are of the edges that sampled the pin; these
+  // high in cycle m + 1 and low from cycle m + 3 (cycle m + 2 is left free, see mgmt_reset_timing);
+  // with m' the first edge that samples it high, the logic leaves reset at edge m' + 2, so
+  // mgmt_in_ready stays low through cycle m' + 2 at least (the handshake with the core side may
+  // hold it longer). The counts below are of the edges that sampled the pin; these
   // checks allow one edge either way for a pin that moves at an edge, and mgmt_reset_timing holds
   // them to the edge.
   int        mgmt_low_edges = 0;        // edges in a row that sampled mgmt_rst_n low
@@ -485,6 +486,7 @@ module adm_tb;
   bit        mw_fall = 0;               // watching the entry (1) or the exit (0)
   int        mw_edges = 0;              // edges since the pin moved; edge 1 is m (or m')
   int        mw_first_high = -1;        // mgmt_in_ready first high after the exit, in cycles after m'
+  bit        mw_ready_m2 = 0;           // mgmt_in_ready in cycle m + 2
   int        mw_errors = 0;
 
   always @(posedge mgmt_clk) begin
@@ -519,10 +521,14 @@ module adm_tb;
       fail($sformatf("mgmt cycle %0d: mgmt_in_ready high %0d edges after mgmt_rst_n rose, before the management logic leaves reset",
                      mgmt_cycles, mgmt_high_edges));
     if (mw_on && mw_fall) begin
-      // cycle m + mw_edges: high through m + 2, low from m + 3
-      if (mw_edges >= 1 && mw_edges <= 2 && !mgmt_in_ready)
-        mgmt_fail($sformatf("mgmt cycle %0d (m + %0d, m the first mgmt_clk edge that samples mgmt_rst_n low): mgmt_in_ready low, expected high until cycle m + 3",
-                            mgmt_cycles, mw_edges));
+      // Cycle m + mw_edges. The second flop passes the pin at edge m + 1 and the logic is reset at
+      // edge m + 2, so mgmt_in_ready is high in cycle m + 1 and low from m + 3. The specification
+      // does not say whether it follows the synchronized level in cycle m + 2 or only the reset
+      // edge, so that cycle is left free and reported.
+      if (mw_edges == 1 && !mgmt_in_ready)
+        mgmt_fail($sformatf("mgmt cycle %0d (m + 1, m the first mgmt_clk edge that samples mgmt_rst_n low): mgmt_in_ready low before the pin has passed the synchronizer",
+                            mgmt_cycles));
+      if (mw_edges == 2) mw_ready_m2 = mgmt_in_ready;
       if (mw_edges >= 3 && mgmt_in_ready)
         mgmt_fail($sformatf("mgmt cycle %0d (m + %0d): mgmt_in_ready high, expected low from cycle m + 3", mgmt_cycles, mw_edges));
     end
@@ -1489,8 +1495,9 @@ module adm_tb;
   endtask
 
   // A management reset on an idle channel, its fall and its rise each placed just before or just
-  // after a mgmt_clk edge. mgmt_in_ready must stay high in cycles m + 1 and m + 2 and be low from
-  // m + 3, and stay low through m' + 2; a command that waits at the port is then answered.
+  // after a mgmt_clk edge. mgmt_in_ready must stay high in cycle m + 1 and be low from m + 3 (cycle
+  // m + 2 is reported), and stay low through m' + 2; a command that waits at the port is then
+  // answered.
   task automatic mgmt_reset_timing(bit fall_before, bit rise_before, int hold);
     int errors0 = mw_errors;
     near_mgmt_edge(fall_before);
@@ -1519,9 +1526,9 @@ module adm_tb;
       end
     end
     mw_on = 0;
-    $display("INFO management reset timing: fall %s a mgmt_clk edge, rise %s one; mgmt_in_ready high again in cycle m' + %0d, %0d errors",
-             fall_before ? "just before" : "just after", rise_before ? "just before" : "just after", mw_first_high,
-             mw_errors - errors0);
+    $display("INFO management reset timing: fall %s a mgmt_clk edge, rise %s one; mgmt_in_ready %s in cycle m + 2, high again in cycle m' + %0d, %0d errors",
+             fall_before ? "just before" : "just after", rise_before ? "just before" : "just after",
+             mw_ready_m2 ? "high" : "low", mw_first_high, mw_errors - errors0);
     if (mw_first_high < 0) fail("management reset timing: mgmt_in_ready did not rise after the reset");
     status_read(-1, 1);
     pool_read(2);
