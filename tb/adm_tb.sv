@@ -1526,9 +1526,14 @@ module adm_tb;
       end
     end
     mw_on = 0;
-    $display("INFO management reset timing: fall %s a mgmt_clk edge, rise %s one; mgmt_in_ready %s in cycle m + 2, high again in cycle m' + %0d, %0d errors",
-             fall_before ? "just before" : "just after", rise_before ? "just before" : "just after",
-             mw_ready_m2 ? "high" : "low", mw_first_high, mw_errors - errors0);
+    begin
+      string fall_at = "just after", rise_at = "just after", m2 = "low";
+      if (fall_before) fall_at = "just before";
+      if (rise_before) rise_at = "just before";
+      if (mw_ready_m2) m2 = "high";
+      $display("INFO management reset timing: fall %s a mgmt_clk edge, rise %s one; mgmt_in_ready %s in cycle m + 2, high again in cycle m' + %0d, %0d errors",
+               fall_at, rise_at, m2, mw_first_high, mw_errors - errors0);
+    end
     if (mw_first_high < 0) fail("management reset timing: mgmt_in_ready did not rise after the reset");
     status_read(-1, 1);
     pool_read(2);
