@@ -770,7 +770,8 @@ the (*k* + 1)-th following edge (*k* = 0 to 63), and ``dec_ready`` rises at the 
 request in that first cycle is accepted. Every slice is reset at the same edge, so a pending
 egress write is dropped in all eight copies and none of them changes. The management logic enters
 and leaves reset in the same way, at the second ``mgmt_clk`` edge after the first one that samples
-``mgmt_rst_n`` low or high. At power-up every output is unknown until the reset has reached the
+``mgmt_rst_n`` low or high. With edge *m* the first that samples it low, ``mgmt_in_ready`` is high
+in cycle *m* + 1 and low from cycle *m* + 3 (cycle *m* + 2 is free). At power-up every output is unknown until the reset has reached the
 logic behind it, three edges of its clock after the clock starts with the reset pin low.
 
 The counters start from zero after a core reset, so they can hold only packets admitted after it.
