@@ -86,16 +86,19 @@ $(SLICE)/route/5_3_eco.odb: $(SLICE)/digest/eco
 # nets as before. Its slew repair splits loads, which sped up two scan paths past their hold after
 # the route of the first round (-2.7 and -1.0 ps at FF), so a second round follows, which reads
 # the first one's routed extraction.
-# eco_round: (1) round's name, (2) input database, (3) output database.
+# A third round gives each output port's register that still misses setup the x4 flop of its Vt
+# (ports.tcl), since those registers sit tens of microns from their port buffers.
+# eco_round: (1) round's name, (2) input database, (3) output database, (4) edit stage (skew,
+# ports), whose database keeps the name _skew.
 define eco_round
 $$(eval $$(call digest,$(1)_input_parasitics,$(2) flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
 $(basename $(3))_input.spef: $$(SLICE)/digest/$(1)_input_parasitics
 	$$(call run_slice_stage,extract,$(2),$$@)
 
-$$(eval $$(call digest,$(1)_skew,$(2) $(basename $(3))_input.spef flow/adm_slice/skew.tcl $$(BACKEND_COMMON)))
+$$(eval $$(call digest,$(1)_skew,$(2) $(basename $(3))_input.spef flow/adm_slice/$(4).tcl $$(BACKEND_COMMON)))
 $(basename $(3))_skew.odb: $$(SLICE)/digest/$(1)_skew
 	mkdir -p $$(@D) && $$(STAGE_ENV) SPEF=$(basename $(3))_input.spef INPUT=$(2) OUTPUT=$$@ \
-		$$(OPENROAD) -exit -no_init -threads $$(BACKEND_CORES) flow/adm_slice/skew.tcl 2>&1 | tee $$(basename $$@).log
+		$$(OPENROAD) -exit -no_init -threads $$(BACKEND_CORES) flow/adm_slice/$(4).tcl 2>&1 | tee $$(basename $$@).log
 
 $$(eval $$(call digest,$(1)_skew_parasitics,$(basename $(3))_skew.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
 $(basename $(3))_skew.spef: $$(SLICE)/digest/$(1)_skew_parasitics
@@ -111,19 +114,20 @@ $(3): $$(SLICE)/digest/$(1)_route
 	$$(call route_repaired,$(basename $(3))_placed.odb,$$@)
 endef
 
-$(eval $(call eco_round,round1,$(SLICE)/route/5_3_eco.odb,$(SLICE)/route/5_4_round1.odb))
-$(eval $(call eco_round,round2,$(SLICE)/route/5_4_round1.odb,$(SLICE)/route/5_5_round2.odb))
+$(eval $(call eco_round,round1,$(SLICE)/route/5_3_eco.odb,$(SLICE)/route/5_4_round1.odb,skew))
+$(eval $(call eco_round,round2,$(SLICE)/route/5_4_round1.odb,$(SLICE)/route/5_5_round2.odb,skew))
+$(eval $(call eco_round,round3,$(SLICE)/route/5_5_round2.odb,$(SLICE)/route/5_6_round3.odb,ports))
 
 global_route: $(SLICE)/route/5_1_grt.odb
 detail_route: $(SLICE)/route/5_2_route.odb
 repair: $(SLICE)/route/5_3_repair.odb
 eco: $(SLICE)/route/5_3_eco.odb
-eco-rounds: $(SLICE)/route/5_5_round2.odb
+eco-rounds: $(SLICE)/route/5_6_round3.odb
 
 # FINAL DATABASE, NETLIST AND SPEF
-$(eval $(call digest,finish,$(SLICE)/route/5_5_round2.odb flow/adm_slice/finish.tcl flow/common/finish.tcl $(BACKEND_COMMON)))
+$(eval $(call digest,finish,$(SLICE)/route/5_6_round3.odb flow/adm_slice/finish.tcl flow/common/finish.tcl $(BACKEND_COMMON)))
 $(SLICE)/final/6_final.odb: $(SLICE)/digest/finish
-	$(call run_slice_stage,finish,$(SLICE)/route/5_5_round2.odb,$@)
+	$(call run_slice_stage,finish,$(SLICE)/route/5_6_round3.odb,$@)
 
 $(SLICE)/final/6_final.def $(SLICE)/final/6_final.v $(SLICE)/final/6_final.spef: $(SLICE)/final/6_final.odb
 

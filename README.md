@@ -12,7 +12,12 @@ from an asynchronous management channel. The target is ASAP7, with 80 SRAM macro
 
 ## Targets
 
-**Both levels are signed off.** Release 1.0 (doc/release.rst) was built by `make signoff` from
+**Release 1.0 is signed off at both levels; the design on main is not yet.** Four repairs after
+release 1.0 changed the RTL of both levels and the flat timing check (next section), and their
+layout is being rebuilt. Every figure in the table below is that of release 1.0 unless its run
+says otherwise.
+
+Release 1.0 (doc/release.rst) was built by `make signoff` from
 a clean checkout in an empty build folder. `make signoff` of 7659d53 in that build reads SIGNOFF
 PASS at `adm_slice` (29 checks) and at `adm_top` (30 checks) with every own check passing, and
 `signoff run --release` reads SIGNOFF PASS at both levels on the same build. The record is `release-7659d53` (checkout of 7659d53; the flow of the build is that of
@@ -44,6 +49,25 @@ runs and runs/ holds their records.
 | mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 26 of 30 and 17 of 20 (survivors 7, 9, 12, 18 and 91, 92, 108); slice 28 of 30 and 19 of 20 (survivors 18, 20 and 105). The top passes because the owner's rework took old survivor 23 out of the draw, not through a better test; survivors 9 and 18 are reached by no test within the specification (`mutants-fc09d71`) | `release-7659d53` | met, with survivors listed |
 | coverage | 90% of lines and branches | top 99.3% and 97.5%; slice 99.5% and 97.6% | `release-7659d53` | met |
 | withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in each of the twelve files: synthesized, placed, final and hand-off netlists and DEFs of both levels (output below) | `release-7659d53` | met |
+
+## In progress: repairs after release 1.0
+
+These went into the RTL and the checks after release 1.0, each with a bench test that fails on the
+release's RTL and passes now (doc/design_review.rst, R4-1 to R4-8):
+
+- Releases and refunds reach each slice's ingress coalescer through a 12-input source queue, and a
+  request is denied "ingress busy" while the queue plus the ingress accesses of the last eight read
+  edges reach 10. No release or refund is lost at the source any more (one-bank traffic lost up to
+  19 refunds in 600 cycles).
+- The pool used counts have 21 bits and follow every charge, where they saturated at 2^20 - 1.
+- Both reset pins pass two plain flip-flops for both edges, so the slices enter reset at one clock
+  edge (edge *c* + 2 after the first that samples the pin low, `dec_ready` low from *c* + 3).
+- `make top-flat-timing` misses on a negative setup or hold slack in any mode and corner, and its
+  damaged target must miss each kind; `make test-flat-timing` shows both on a small test chip in CI.
+
+State of the rebuild: see runs/runs.rst (`slice-repair-2c8798f` and after). Release 1.0 had no
+ECO or metal-change script outside the flow, so nothing is kept apart for it: every stage of both
+levels is rebuilt by the flow from the current files.
 
 ## What is closed and what is open
 
@@ -119,7 +143,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make ci` | the test command, in three lanes side by side on `NUM_CORES` threads: lock, design, bench, mutants and coverage at the top; the slice through global placement with its early sign-off, and beside it the legalized placement (without repair) with the floorplan and scan check and the supply and grid check; the top synthesis with its early sign-off, then the slice's coverage. A clean clone of dd11237 passed in 1,448 s (24 minutes) at the default `NUM_CORES` of 14 on a machine that was also routing the top, most of it the top's mutant check (runs/ci-b15ef98.rst). The lanes of 0087175 were estimated at about 1,130 s (19 minutes) at 14 on an idle machine, from their parts timed on 3 cores; the CI runs of the landings of 98fac5f and 8afbadd on a clean checkout passed in 1,185 s (19.75 minutes) and 951 s (15.9 minutes), and a clean clone of e6c4f85 with an empty HOME in 862 s (14.4 minutes) at `NUM_CORES=6` beside a build of both levels. A clean clone of a7ba9c4 with an empty HOME passed in 617 s (10.3 minutes) at the default 14 on an idle machine. The sign-off's own steps ahead of the first mutant then set the time (runs/ci-0087175.rst) |
 | `make xcheck`, `make bank-map`, `make test-checks` | the four-state check, the bank map against doc/bank_map.rst, and the placed slice's own checks on their bad inputs; part of `make signoff`, outside CI |
 | `make place picture` | the slice through detailed placement and its picture |
-| `make backend` | the slice's clock tree, routing, routed repair, ECO (flop and logic VT swaps), two rounds of useful skew and hold repair (`make eco-rounds`), final database, GDS, abstract and timing views |
+| `make backend` | the slice's clock tree, routing, routed repair, ECO (flop and logic VT swaps), two rounds of useful skew and hold repair and a round that gives output-port registers still missing setup the x4 flop (`make eco-rounds`), final database, GDS, abstract and timing views |
 | `make repair` | the slice's slew and hold repair on the extracted routed database (sizing before buffering, no setup moves or gate clones), with only the changed nets routed again and a retry where the router stops with DRT-1231; in `make backend` since its route held after extraction (`ECO_INPUT` defaults to it; runs/slice-repair-extracted.rst, runs/slice-eco-4657c1b.rst) |
 | `make rc-correlation` | the slice's placement and global-route estimates against the extraction of its routed database, per layer, net and path (runs/slice-rc-correlation.rst) |
 | `make views` | the hand-off views of both levels from their final databases, one folder a level under build/handoff (doc/integration.rst lists the files) |
