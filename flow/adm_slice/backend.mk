@@ -86,10 +86,10 @@ $(SLICE)/route/5_3_eco.odb: $(SLICE)/digest/eco
 # nets as before. Its slew repair splits loads, which sped up two scan paths past their hold after
 # the route of the first round (-2.7 and -1.0 ps at FF), so a second round follows, which reads
 # the first one's routed extraction.
-# A third round gives each output port's register that still misses setup the x4 flop of its Vt
-# (ports.tcl), since those registers sit tens of microns from their port buffers.
+# A third round gives the launching register of each setup miss still left the x4 flop of its Vt
+# (launch.tcl), since those are x1 flops on long wires.
 # eco_round: (1) round's name, (2) input database, (3) output database, (4) edit stage (skew,
-# ports), whose database keeps the name _skew.
+# launch), whose database keeps the name _skew.
 define eco_round
 $$(eval $$(call digest,$(1)_input_parasitics,$(2) flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
 $(basename $(3))_input.spef: $$(SLICE)/digest/$(1)_input_parasitics
@@ -116,7 +116,7 @@ endef
 
 $(eval $(call eco_round,round1,$(SLICE)/route/5_3_eco.odb,$(SLICE)/route/5_4_round1.odb,skew))
 $(eval $(call eco_round,round2,$(SLICE)/route/5_4_round1.odb,$(SLICE)/route/5_5_round2.odb,skew))
-$(eval $(call eco_round,round3,$(SLICE)/route/5_5_round2.odb,$(SLICE)/route/5_6_round3.odb,ports))
+$(eval $(call eco_round,round3,$(SLICE)/route/5_5_round2.odb,$(SLICE)/route/5_6_round3.odb,launch))
 
 global_route: $(SLICE)/route/5_1_grt.odb
 detail_route: $(SLICE)/route/5_2_route.odb

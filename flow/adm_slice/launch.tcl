@@ -8,23 +8,24 @@ foreach corner [backend_corners] {
 }
 report_backend_timing "routed"
 
-# OUTPUT PORT DRIVERS
-# A crossbar output whose register sits near the logic that loads it, tens of microns from its
-# port buffer, misses its budget on the wire that a x1 flop drives. No swap or skew helps there:
-# the register gets the x4 flop of its Vt, and the hold round's repair and route follow as in the
-# skew rounds.
+# LAUNCHING REGISTERS
+# The misses left after the skew rounds start at x1 flops that drive long wires: crossbar output
+# registers placed tens of microns from their port buffers, and free-count registers that fan out
+# across the owner. No swap or skew helps there, so the launching register of each miss gets the x4
+# flop of its Vt, and the hold round's repair and route follow as in the skew rounds.
 set ends [lmap end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
     list [get_property $end endpoint] [get_property $end startpoint] [get_property $end slack]
 }]
 set resized 0
+set done {}
 foreach end $ends {
     lassign $end pin start slack
-    if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $start} flop] || $flop eq ""} {
+    if {[catch {get_cells -of_objects $start} flop] || $flop eq "" || [sta::sta_to_db_inst $flop] in $done} {
         continue
     }
     set master [get_property $flop ref_name]
     if {![regexp {^SDFHx[123]_ASAP7_75t_(\w+)$} $master -> vt]} {
-        puts [format "ports: %s from %s (%s): setup %.1f ps, no larger flop" [get_full_name $pin] [get_full_name $flop] $master $slack]
+        puts [format "launch: %s from %s (%s): setup %.1f ps, no larger flop" [get_full_name $pin] [get_full_name $flop] $master $slack]
         continue
     }
     set inst [sta::sta_to_db_inst $flop]
@@ -35,10 +36,11 @@ foreach end $ends {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts [format "ports: %s from %s: setup %.1f ps, %s to SDFHx4_ASAP7_75t_%s" [get_full_name $pin] [get_full_name $flop] $slack $master $vt]
+    puts [format "launch: %s from %s: setup %.1f ps, %s to SDFHx4_ASAP7_75t_%s" [get_full_name $pin] [get_full_name $flop] $slack $master $vt]
+    lappend done $inst
     incr resized
 }
-puts "ports: [llength $ends] setup misses, $resized port registers resized"
+puts "launch: [llength $ends] setup misses, $resized launching registers resized"
 
 # Only the resized flops move into place. Their nets lost their wires above, for the round's route.
 set locked {}
