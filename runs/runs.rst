@@ -762,6 +762,51 @@ table.
      - 0 (drc, both levels)
      - die 931.8 x 313.2 um
      - 28,641
+   * - `bench-ae4cfe8 <bench-ae4cfe8.rst>`_
+     - ae4cfe8
+     - ``adm_top`` RTL
+     - bench, coverage and mutants after the repairs of release 1.0: 12 runs BENCH PASS, 99.1% of
+       lines and 96.9% of branches, mutants 26 of 30 and 18 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - slice-repair-c218171
+     - c218171 (source queue of 12)
+     - ``adm_slice``
+     - detailed route, stopped at 70% of its first pass when the queue was enlarged
+     - -45.1 ps (global route, repaired)
+     - -4.32 ns
+     - -2.4 ps
+     - 0
+     - not run
+     - 220.32 x 110.16 um, 54.3%
+     - 69,118 placed
+   * - slice-repair-2276be0
+     - 2276be0 (source queue of 18)
+     - ``adm_slice``
+     - global route, stopped: 331 um2 (2.8%) more cell area than with 12 inputs, and 32 ps worse
+     - -77.4 ps (global route, repaired)
+     - -12.13 ns
+     - -11.5 ps
+     - 0
+     - not run
+     - 220.32 x 110.16 um, 55.0%
+     - 70,469 placed
+   * - `slice-repair-7fe4518 <slice-repair-7fe4518.rst>`_
+     - 7fe4518 (RTL), flow of 4b9f0c2
+     - ``adm_slice``
+     - RESULT_PENDING
+     - RESULT_PENDING
+     - RESULT_PENDING
+     - RESULT_PENDING
+     - 0
+     - RESULT_PENDING
+     - 220.32 x 110.16 um, 54.3%
+     - 69,118 placed
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.

@@ -1,0 +1,52 @@
+slice-repair-7fe4518
+====================
+
+The slice with the source queue (R4-1), built from synthesis to its final database and views by
+``make place backend`` at 8 threads a stage, in an empty build folder. The RTL is that of 7fe4518
+(a source queue of 12 inputs and the reserve at 10); the flow is that of release 1.0 with a third
+routed round (5ab5ade, launch.tcl of e4aa593).
+
+Two builds came before it. With the same RTL (c218171) the slice reached detailed route with the
+same figures stage for stage, and was stopped there when the queue was enlarged. With a queue of
+18 and the reserve at 17 (2276be0) synthesis gave 12,088 um2 of cells against 11,757 um2 at
+release 1.0, placement 55.0% and -60.0 ps, and global route -77.4 ps and -12.1 ns after repair
+against -45.1 ps and -4.3 ns with 12 inputs, so the queue went back to 12 (design review R4-5).
+
+Stages
+------
+
+=============================  ============  ==========  =========  ==========
+stage                          setup WNS     setup TNS   hold WNS   cells
+=============================  ============  ==========  =========  ==========
+placed                         -36.2 ps      -0.32 ns    not read   69,118
+clock tree, repaired           -46.1 ps      -4.20 ns    0.0 ps
+global route, repaired         -45.1 ps      -4.32 ns    -2.4 ps
+routed, extracted              -50.1 ps      -4.00 ns    -1.3 ps
+ECO swaps                      -21.7 ps      -0.40 ns    0.0 ps     74,777
+skew round 1 (39 flops)        -20.6 ps      -0.05 ns    0.0 ps
+skew round 2 (none fit)        -20.5 ps      -0.05 ns    0.0 ps
+=============================  ============  ==========  =========  ==========
+
+Setup is at SS and hold the worst of SS and FF, from each stage's own extraction.
+
+The misses after the skew rounds
+--------------------------------
+
+Round 2 left eight setup misses and gave none of them a later clock: seven end at output ports
+and one at an SRAM write pin, so none ends at a flop. The worst were crossbar response registers
+placed beside the lane logic that also loads them, 60 um north of their port buffers on the
+spine edge::
+
+   u_owner/xbar_rsp_out[20]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_SL)   fanout 2   14.3 fF   162.4 ps slew   108.4 ps
+   u_owner/_44871_/Y (INVx3_ASAP7_75t_SL)                                                               27.0 ps
+   output1197/Y (BUFx4f_ASAP7_75t_SL)                                                                   29.1 ps
+   -16.2 ps slack (VIOLATED)
+
+A x1 flop drives that wire. A third round (``flow/adm_slice/launch.tcl``) gives the launching
+register of each miss left the x4 flop of its Vt, then repairs hold and routes the changed nets as
+the skew rounds do. With output ports alone it gave -0.1 ps on one bank write launched by a
+free-count register (x1, 113 ps slew), so the round takes every launching register:
+
+::
+
+   launch: 8 setup misses, 8 launching registers resized
