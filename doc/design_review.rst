@@ -385,8 +385,9 @@ ones above, which worked cases through the specification and a cycle model of th
      - Releases and refunds wait in a 12-input source queue and move into the coalescer in
        order. A request is denied "ingress busy" while the queue plus the ingress accesses of the
        last eight read edges reach 10, which keeps both at 11 or less, so nothing is lost.
-     - ``+test=cases`` and ``+test=release``: the case above with status register 0 read back,
-       random one-bank runs, counters read back through decisions
+     - ``+test=directed`` parts 14 to 16: the case above with status register 0 read back and
+       every bank-0 counter probed empty, random one-bank rounds on all pipes, and the reserve
+       reached (``bench-ae4cfe8``)
    * - R4-2
      - All pool sizes 1,048,575 and full-rate lossless charging with no releases. The used counts
        stop at 2^20 - 1 while the counters hold more, the renewed charging after a partial
@@ -394,7 +395,8 @@ ones above, which worked cases through the specification and a cycle model of th
      - serious
      - The used count has 21 bits and follows every charge (the largest size plus the largest
        overdraw is below 2^21), and the read-pool reply returns it.
-     - ``+test=headroom``: the overdraw near 2^20 with used counts read back
+     - ``+test=cases``: the overdraw near 2^20 with used counts read back at four points and no
+       pool underflow at the end (``bench-ae4cfe8``)
    * - R4-3
      - The core reset asserted asynchronously and reached the eight slices hundreds of
        picoseconds apart along the spine. A pin that fell just before the commit edge of an
@@ -403,16 +405,18 @@ ones above, which worked cases through the specification and a cycle model of th
      - Both reset pins pass two plain flip-flops for both edges, so each synchronized reset is a
        register output timed to its loads. The slices are reset at edge *c* + 2 and ``dec_ready``
        is low from cycle *c* + 3.
-     - ``+test=reset``: the pin dropped at points within a cycle, ``dec_ready`` of all eight
-       pipelines and the decisions checked cycle by cycle
+     - every core reset of the bench, and in ``+test=reset`` pins dropped just after and just
+       before an edge: ``dec_ready`` of all eight pipelines and the decisions checked cycle by
+       cycle (``bench-ae4cfe8``)
    * - R4-4
      - The flat timing check counted only insertion and skew as misses, so -20 ps of flat setup or
        -3 ps of flat hold would have passed ``make signoff``.
      - moderate
      - A negative setup or hold slack of what a mode's SDC constrains is a miss, and so is a check
        with no constrained path.
-     - ``make top-flat-timing-damaged``: a slow data path must miss setup and hold, a slow slice
-       tree insertion and skew
+     - ``make test-flat-timing`` in CI, on a small test chip: a pass, and each bad input with its
+       own miss. ``make top-flat-timing-damaged`` does the same on the final netlists in ``make
+       signoff``
    * - R4-5
      - Twenty cycles of bank-0 requests that the owner denies, with releases on new bank-0
        counters every cycle, leave five inputs in the source queue. The releases then arrive as

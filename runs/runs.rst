@@ -797,16 +797,17 @@ table.
      - 220.32 x 110.16 um, 55.0%
      - 70,469 placed
    * - `slice-repair-7fe4518 <slice-repair-7fe4518.rst>`_
-     - 7fe4518 (RTL), flow of 4b9f0c2
+     - 7fe4518 (RTL), flow of e4aa593
      - ``adm_slice``
-     - RESULT_PENDING
-     - RESULT_PENDING
-     - RESULT_PENDING
-     - RESULT_PENDING
+     - final database and views after a third routed round; sign-off run SIGNOFF FAIL on ir
+       (1.25% on VDD) and record, 27 checks passing
+     - +0.07 ps
      - 0
-     - RESULT_PENDING
+     - +6.1 ps
+     - 0
+     - 0 (drc)
      - 220.32 x 110.16 um, 54.3%
-     - 69,118 placed
+     - 69,396
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.

@@ -50,3 +50,51 @@ free-count register (x1, 113 ps slew), so the round takes every launching regist
 ::
 
    launch: 8 setup misses, 8 launching registers resized
+
+The round then routed 42 nets (one DRT-1231 stop, cleared by the retry, 484 s) with no violation
+left, and the final extraction reads no setup or hold miss at SS or FF::
+
+   TIMING final
+     slow  setup WNS      0.0 TNS        0.0  hold WNS      0.0 TNS       0.0 (ps)
+     fast  setup WNS      0.0 TNS        0.0  hold WNS      0.0 TNS       0.0 (ps)
+
+Sign-off
+--------
+
+``signoff run signoff/adm_slice.toml -j 10`` on this build read SIGNOFF FAIL: 27 checks passed,
+and ir and record failed::
+
+   PASS  slack        36 of 36 items passed, 354 s
+   PASS  gatesim      24 of 24 items passed, 964 s
+   PASS  drc          3 of 3 items passed, 936 s
+   FAIL  ir           1 of 2 items passed, 1295 s
+           fail drop/VDD: 1.2536 % (at most 1), 8.77 mV at clkbuf_sram_5 (67.176, 106.65)
+   FAIL  record       17 of 19 items passed, 0 s
+           fail synth_cells: 69396, recorded as 67928 (within 1.36e+03)
+           fail timed_endpoints: 29584, recorded as 28624 (within 572)
+
+=============================  ==================  ==================
+figure                         release 1.0         this build
+=============================  ==================  ==================
+setup slack, SS                +0.15 ps            +0.07 ps
+hold slack, FF                 +5.3 ps             +6.1 ps
+synthesized cells              67,928              69,396
+power                          68.04 mW            68.57 mW
+static IR drop, VDD            0.86%               1.25%
+clock skew, sign-off's view    71.5 ps             67.2 ps
+mutants caught                 28 of 30, 19 of 20  28 of 30, 19 of 20
+lines and branches covered     99.5%, 97.6%        99.2%, 97.4%
+=============================  ==================  ==================
+
+The record check compares with the figures of release 1.0 in runs/signoff.csv, and the source
+queue moved two of them by more than 2%. They are to be recorded from a sign-off run of this
+build with ``--record``, which was not made.
+
+The IR drop is worst at the supply pins of two SRAM clock buffers that stand side by side at the
+end of a row next to an SRAM, near the slice's north edge (clkbuf_sram_5 and clkbuf_sram_6, both
+at 67.18, 106.65 um), with the row's edge cell beside them. The flow places each SRAM clock buffer
+beside its pin, as at release 1.0. Why that spot drops more than at release 1.0 was not found:
+the grid and the buffer placement are the same, and power is within 1%. It stays open with its
+figure (signoff/pending).
+
+Not run on this build: the slice's own checks, ``make views`` and the top's sign-off.

@@ -65,9 +65,22 @@ release's RTL and passes now (doc/design_review.rst, R4-1 to R4-8):
 - `make top-flat-timing` misses on a negative setup or hold slack in any mode and corner, and its
   damaged target must miss each kind; `make test-flat-timing` shows both on a small test chip in CI.
 
-State of the rebuild: see runs/runs.rst (`slice-repair-2c8798f` and after). Release 1.0 had no
-ECO or metal-change script outside the flow, so nothing is kept apart for it: every stage of both
-levels is rebuilt by the flow from the current files.
+State of the rebuild, from an empty build folder (runs/runs.rst):
+
+- The slice with the source queue (`slice-repair-7fe4518`) routes with setup +0.07 ps at SS and
+  hold +6.1 ps at FF in sign-off, after a third routed round that gives the launching register of
+  each remaining setup miss the x4 flop. Its sign-off run reads SIGNOFF FAIL on two items, both in
+  signoff/pending: static IR drop 1.25% on VDD against the 1% share (0.86% at release 1.0), at two
+  SRAM clock buffers at a row end near the north edge, cause not found; and the record of the
+  release's figures, which the queue moved by over 2% (69,396 cells synthesized).
+- The top on that slice was routed (setup +17.7 ps, hold +8.5 ps on its extraction, 77 slew pins
+  before the repair rounds) and was in its routed repair rounds when this was written. Its sign-off
+  run has not been made, so nothing of the top is signed off for the current design.
+- Flat timing, the hand-off views and the own checks of `make signoff` have not been run on the
+  rebuild.
+
+Release 1.0 had no ECO or metal-change script outside the flow, so nothing is kept apart for it:
+every stage of both levels is rebuilt by the flow from the current files.
 
 ## What is closed and what is open
 
@@ -120,8 +133,12 @@ ok   build/handoff/adm_top/adm_top.v: 0 x fakeregfile_128x64 (1 modules)
 check_withdrawn_macro: 12 files, 0 failed
 ```
 
-Open, each listed in signoff/pending as a note against the plan (no check of the sign-off command
-reads them):
+Open for the current design: sign-off of both levels after the repairs (above), with the slice's
+IR drop and record items in signoff/pending, the top's routed repair, sign-off run and flat
+timing, and the own checks of `make signoff` on the rebuild.
+
+Open since release 1.0, each listed in signoff/pending as a note against the plan (no check of the
+sign-off command reads them):
 
 - The slice's size against the plan: 67,928 cells synthesized against the planned 24,000. The
   plan was corrected to the measured size; the specification's cell figures are estimates.
