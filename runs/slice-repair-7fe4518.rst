@@ -97,4 +97,13 @@ beside its pin, as at release 1.0. Why that spot drops more than at release 1.0 
 the grid and the buffer placement are the same, and power is within 1%. It stays open with its
 figure (signoff/pending).
 
-Not run on this build: the slice's own checks, ``make views`` and the top's sign-off.
+The slice's own checks of ``make signoff`` pass on this build::
+
+   clock slow sinks  6940  insertion min  195.3 mean  230.7 max  262.5 ps  skew   67.2 ps
+   clock fast sinks  6940  insertion min  127.0 mean  150.3 max  169.9 ps  skew   43.0 ps
+   check_clock_tree: PASS
+   check_vt_share: PASS (SLVT 21.5% of 74874 cells, limit 25%)
+   check_layers: PASS (M1 to M6)
+   scan_shift: PASS (6922 flops in 8 chains)
+
+Not run on this build: ``make views`` (the hand-off folders) and the own checks' bad inputs.

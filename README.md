@@ -76,8 +76,9 @@ State of the rebuild, from an empty build folder (runs/runs.rst):
 - The top on that slice was routed (setup +17.7 ps, hold +8.5 ps on its extraction, 77 slew pins
   before the repair rounds) and was in its routed repair rounds when this was written. Its sign-off
   run has not been made, so nothing of the top is signed off for the current design.
-- Flat timing, the hand-off views and the own checks of `make signoff` have not been run on the
-  rebuild.
+- The slice's own checks pass on it (insertion 262.5 ps and skew 67.2 ps at SS, SLVT 21.5%, M1 to
+  M6, scan shift through 6,922 flops). Flat timing, the hand-off views and the top's own checks
+  have not been run on the rebuild.
 
 Release 1.0 had no ECO or metal-change script outside the flow, so nothing is kept apart for it:
 every stage of both levels is rebuilt by the flow from the current files.
