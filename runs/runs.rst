@@ -808,6 +808,18 @@ table.
      - 0 (drc)
      - 220.32 x 110.16 um, 54.3%
      - 69,396
+   * - `top-repair-e4aa593 <top-repair-e4aa593.rst>`_
+     - e4aa593
+     - ``adm_top``
+     - routed repair round 1 of 3 on the slice of ``slice-repair-7fe4518``; round 2 stopped with
+       the session
+     - +18.5 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0 (router)
+     - die 931.8 x 313.2 um
+     - 42,947 (the repair's count, fill apart)
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.

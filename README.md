@@ -73,9 +73,10 @@ State of the rebuild, from an empty build folder (runs/runs.rst):
   signoff/pending: static IR drop 1.25% on VDD against the 1% share (0.86% at release 1.0), at two
   SRAM clock buffers at a row end near the north edge, cause not found; and the record of the
   release's figures, which the queue moved by over 2% (69,396 cells synthesized).
-- The top on that slice was routed (setup +17.7 ps, hold +8.5 ps on its extraction, 77 slew pins
-  before the repair rounds) and was in its routed repair rounds when this was written. Its sign-off
-  run has not been made, so nothing of the top is signed off for the current design.
+- The top on that slice was routed (`top-repair-e4aa593`: setup +17.7 ps, hold +8.5 ps on its
+  extraction, 77 slew pins) and its first routed repair round read +18.5 ps, +10.0 ps and 3 slew
+  pins. Its later rounds, finish and sign-off run have not been made, so nothing of the top is
+  signed off for the current design.
 - The slice's own checks pass on it (insertion 262.5 ps and skew 67.2 ps at SS, SLVT 21.5%, M1 to
   M6, scan shift through 6,922 flops). Flat timing, the hand-off views and the top's own checks
   have not been run on the rebuild.
