@@ -88,8 +88,12 @@ $(SLICE)/route/5_3_eco.odb: $(SLICE)/digest/eco
 # the first one's routed extraction.
 # A third round gives the launching register of each setup miss still left the x4 flop of its Vt
 # (launch.tcl), since those are x1 flops on long wires.
+# A fourth round moves each SRAM clock buffer that stands at a row end beside its macro, far from
+# the core grid's straps, along its row to the nearest strap (supply.tcl): two of them dropped
+# 1.25% of VDD there in slice-repair-7fe4518.
 # eco_round: (1) round's name, (2) input database, (3) output database, (4) edit stage (skew,
-# launch), whose database keeps the name _skew.
+# launch, supply), whose database keeps the name _skew and whose log is _skew_edit.log, since the
+# extraction of that database writes _skew.log.
 define eco_round
 $$(eval $$(call digest,$(1)_input_parasitics,$(2) flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
 $(basename $(3))_input.spef: $$(SLICE)/digest/$(1)_input_parasitics
@@ -98,7 +102,7 @@ $(basename $(3))_input.spef: $$(SLICE)/digest/$(1)_input_parasitics
 $$(eval $$(call digest,$(1)_skew,$(2) $(basename $(3))_input.spef flow/adm_slice/$(4).tcl $$(BACKEND_COMMON)))
 $(basename $(3))_skew.odb: $$(SLICE)/digest/$(1)_skew
 	mkdir -p $$(@D) && $$(STAGE_ENV) SPEF=$(basename $(3))_input.spef INPUT=$(2) OUTPUT=$$@ \
-		$$(OPENROAD) -exit -no_init -threads $$(BACKEND_CORES) flow/adm_slice/$(4).tcl 2>&1 | tee $$(basename $$@).log
+		$$(OPENROAD) -exit -no_init -threads $$(BACKEND_CORES) flow/adm_slice/$(4).tcl 2>&1 | tee $$(basename $$@)_edit.log
 
 $$(eval $$(call digest,$(1)_skew_parasitics,$(basename $(3))_skew.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
 $(basename $(3))_skew.spef: $$(SLICE)/digest/$(1)_skew_parasitics
@@ -117,17 +121,26 @@ endef
 $(eval $(call eco_round,round1,$(SLICE)/route/5_3_eco.odb,$(SLICE)/route/5_4_round1.odb,skew))
 $(eval $(call eco_round,round2,$(SLICE)/route/5_4_round1.odb,$(SLICE)/route/5_5_round2.odb,skew))
 $(eval $(call eco_round,round3,$(SLICE)/route/5_5_round2.odb,$(SLICE)/route/5_6_round3.odb,launch))
+$(eval $(call eco_round,round4,$(SLICE)/route/5_6_round3.odb,$(SLICE)/route/5_7_round4.odb,supply))
+
+# A last VT-swap ECO on the fourth round: the moved buffers' longer clock wires put the SRAM
+# read-to-write paths of the owner banks 3.6 ps short at SS (the final extraction of the fourth
+# round alone, 3.6 ps over 5 endpoints). Swaps keep every route, so no route follows.
+$(eval $(call digest,eco2,$(SLICE)/route/5_7_round4.odb flow/adm_slice/eco.tcl flow/adm_slice/eco_apply.tcl $(BACKEND_COMMON)))
+$(SLICE)/route/5_8_eco2.odb: $(SLICE)/digest/eco2
+	$(call run_slice_stage,eco,$(SLICE)/route/5_7_round4.odb,$(SLICE)/route/5_8_eco2_analysis.swaps)
+	$(call run_slice_stage,eco_apply,$(SLICE)/route/5_7_round4.odb,$@)
 
 global_route: $(SLICE)/route/5_1_grt.odb
 detail_route: $(SLICE)/route/5_2_route.odb
 repair: $(SLICE)/route/5_3_repair.odb
 eco: $(SLICE)/route/5_3_eco.odb
-eco-rounds: $(SLICE)/route/5_6_round3.odb
+eco-rounds: $(SLICE)/route/5_8_eco2.odb
 
 # FINAL DATABASE, NETLIST AND SPEF
-$(eval $(call digest,finish,$(SLICE)/route/5_6_round3.odb flow/adm_slice/finish.tcl flow/common/finish.tcl $(BACKEND_COMMON)))
+$(eval $(call digest,finish,$(SLICE)/route/5_8_eco2.odb flow/adm_slice/finish.tcl flow/common/finish.tcl $(BACKEND_COMMON)))
 $(SLICE)/final/6_final.odb: $(SLICE)/digest/finish
-	$(call run_slice_stage,finish,$(SLICE)/route/5_6_round3.odb,$@)
+	$(call run_slice_stage,finish,$(SLICE)/route/5_8_eco2.odb,$@)
 
 $(SLICE)/final/6_final.def $(SLICE)/final/6_final.v $(SLICE)/final/6_final.spef: $(SLICE)/final/6_final.odb
 
