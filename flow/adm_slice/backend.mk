@@ -131,16 +131,45 @@ $(SLICE)/route/5_8_eco2.odb: $(SLICE)/digest/eco2
 	$(call run_slice_stage,eco,$(SLICE)/route/5_7_round4.odb,$(SLICE)/route/5_8_eco2_analysis.swaps)
 	$(call run_slice_stage,eco_apply,$(SLICE)/route/5_7_round4.odb,$@)
 
+# A last hold round on the extraction of the ECO's output: the ECO repairs hold to zero only, and
+# its flops' SLVT twins and the later SRAM write clocks of the fourth round left five SRAM write
+# pins within 0.5 ps of their hold at FF in sign-off. The repair stage gives them its margin, and
+# its changed nets are routed as in the rounds.
+$(eval $(call digest,hold_input_parasitics,$(SLICE)/route/5_8_eco2.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
+$(SLICE)/route/5_9_hold_input.spef: $(SLICE)/digest/hold_input_parasitics
+	$(call run_slice_stage,extract,$(SLICE)/route/5_8_eco2.odb,$@)
+
+$(eval $(call digest,hold_repair,$(SLICE)/route/5_8_eco2.odb $(SLICE)/route/5_9_hold_input.spef flow/adm_slice/repair.tcl flow/common/repair.tcl $(BACKEND_COMMON),$(SLEW_MARGIN)))
+$(SLICE)/route/5_9_hold_placed.odb: $(SLICE)/digest/hold_repair
+	$(STAGE_ENV) SLEW_MARGIN=$(SLEW_MARGIN) SPEF=$(SLICE)/route/5_9_hold_input.spef INPUT=$(SLICE)/route/5_8_eco2.odb OUTPUT=$@ \
+		$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/repair.tcl 2>&1 | tee $(basename $@).log
+
+$(eval $(call digest,hold_route,$(SLICE)/route/5_9_hold_placed.odb flow/adm_slice/repair_route.tcl flow/common/route.tcl $(BACKEND_COMMON)))
+$(SLICE)/route/5_9_hold.odb: $(SLICE)/digest/hold_route
+	$(call route_repaired,$(SLICE)/route/5_9_hold_placed.odb,$@)
+
+# The hold round's buffers and routes left one SRAM read path 0.3 ps short at SS in the final
+# extraction, so the logic on each path still missing takes a faster twin (last_swap.tcl), on the
+# extraction of the hold round. Swaps keep every route.
+$(eval $(call digest,swap_input_parasitics,$(SLICE)/route/5_9_hold.odb flow/adm_slice/extract.tcl flow/adm_slice/common.tcl flow/common/setup.tcl))
+$(SLICE)/route/5_10_swap_input.spef: $(SLICE)/digest/swap_input_parasitics
+	$(call run_slice_stage,extract,$(SLICE)/route/5_9_hold.odb,$@)
+
+$(eval $(call digest,swap,$(SLICE)/route/5_9_hold.odb $(SLICE)/route/5_10_swap_input.spef flow/adm_slice/last_swap.tcl $(BACKEND_COMMON)))
+$(SLICE)/route/5_10_swap.odb: $(SLICE)/digest/swap
+	$(STAGE_ENV) SPEF=$(SLICE)/route/5_10_swap_input.spef INPUT=$(SLICE)/route/5_9_hold.odb OUTPUT=$@ \
+		$(OPENROAD) -exit -no_init -threads $(BACKEND_CORES) flow/adm_slice/last_swap.tcl 2>&1 | tee $(basename $@).log
+
 global_route: $(SLICE)/route/5_1_grt.odb
 detail_route: $(SLICE)/route/5_2_route.odb
 repair: $(SLICE)/route/5_3_repair.odb
 eco: $(SLICE)/route/5_3_eco.odb
-eco-rounds: $(SLICE)/route/5_8_eco2.odb
+eco-rounds: $(SLICE)/route/5_10_swap.odb
 
 # FINAL DATABASE, NETLIST AND SPEF
-$(eval $(call digest,finish,$(SLICE)/route/5_8_eco2.odb flow/adm_slice/finish.tcl flow/common/finish.tcl $(BACKEND_COMMON)))
+$(eval $(call digest,finish,$(SLICE)/route/5_10_swap.odb flow/adm_slice/finish.tcl flow/common/finish.tcl $(BACKEND_COMMON)))
 $(SLICE)/final/6_final.odb: $(SLICE)/digest/finish
-	$(call run_slice_stage,finish,$(SLICE)/route/5_8_eco2.odb,$@)
+	$(call run_slice_stage,finish,$(SLICE)/route/5_10_swap.odb,$@)
 
 $(SLICE)/final/6_final.def $(SLICE)/final/6_final.v $(SLICE)/final/6_final.spef: $(SLICE)/final/6_final.odb
 
