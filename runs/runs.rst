@@ -820,6 +820,19 @@ table.
      - 0 (router)
      - die 931.8 x 313.2 um
      - 42,947 (the repair's count, fill apart)
+   * - `slice-ir-655c36d <slice-ir-655c36d.rst>`_
+     - 655c36d (flow), RTL of 7fe4518
+     - ``adm_slice``
+     - final database and views after a round that moves the SRAM clock buffers to the straps, a
+       VT-swap ECO, a hold round and last swaps; sign-off run SIGNOFF PASS (28 checks, record
+       written), IR 0.52% on VDD
+     - +0.63 ps
+     - 0
+     - +6.07 ps
+     - 0
+     - 0 (drc)
+     - 220.32 x 110.16 um
+     - 69,396
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
@@ -834,7 +847,8 @@ with scan, less the ten macros. The area column gives the die and the utilizatio
 .. figure:: adm_slice_routed.png
    :width: 600
 
-   The routed slice of ``slice-eco-4657c1b``, 220.32 x 110.16 um, with its fill.
+   The routed slice of ``slice-ir-655c36d``, 220.32 x 110.16 um, with its fill (``make
+   routed-picture``).
 
 .. figure:: adm_slice_place.png
    :width: 600

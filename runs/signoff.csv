@@ -4,18 +4,18 @@ adm_slice,bench_decisions_per_cycle,8
 adm_slice,bench_egress_busy_ppm,625
 adm_slice,bench_latency_cycles,9
 adm_slice,bench_latency_min_cycles,9
-adm_slice,cell_area_um2,9841.5
+adm_slice,cell_area_um2,10023.2
 adm_slice,core_area_um2,23561.3
 adm_slice,die_area_um2,24270.5
 adm_slice,excepted_endpoints,0
 adm_slice,exceptions,2
-adm_slice,hold_slack_ns,0.005344
+adm_slice,hold_slack_ns,0.006068
 adm_slice,period_ns,1.25
-adm_slice,power_mw,68.0442
-adm_slice,setup_slack_ns,0.000153
-adm_slice,synth_cells,67928
-adm_slice,timed_endpoints,28624
-adm_slice,wire_length_um,617030
+adm_slice,power_mw,68.5703
+adm_slice,setup_slack_ns,0.000631
+adm_slice,synth_cells,69396
+adm_slice,timed_endpoints,29584
+adm_slice,wire_length_um,608658
 adm_top,bench_cycles,5030
 adm_top,bench_decisions_per_cycle,8
 adm_top,bench_egress_busy_ppm,625

@@ -162,7 +162,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make ci` | the test command, in three lanes side by side on `NUM_CORES` threads: lock, design, bench, mutants and coverage at the top; the slice through global placement with its early sign-off, and beside it the legalized placement (without repair) with the floorplan and scan check and the supply and grid check; the top synthesis with its early sign-off, then the slice's coverage. A clean clone of dd11237 passed in 1,448 s (24 minutes) at the default `NUM_CORES` of 14 on a machine that was also routing the top, most of it the top's mutant check (runs/ci-b15ef98.rst). The lanes of 0087175 were estimated at about 1,130 s (19 minutes) at 14 on an idle machine, from their parts timed on 3 cores; the CI runs of the landings of 98fac5f and 8afbadd on a clean checkout passed in 1,185 s (19.75 minutes) and 951 s (15.9 minutes), and a clean clone of e6c4f85 with an empty HOME in 862 s (14.4 minutes) at `NUM_CORES=6` beside a build of both levels. A clean clone of a7ba9c4 with an empty HOME passed in 617 s (10.3 minutes) at the default 14 on an idle machine. A clean clone of c115f18, with the flat timing check's test chip as an eleventh step, passed in 1,123 s at `NUM_CORES=6` beside the top's routed repair. The sign-off's own steps ahead of the first mutant then set the time (runs/ci-0087175.rst) |
 | `make xcheck`, `make bank-map`, `make test-checks` | the four-state check, the bank map against doc/bank_map.rst, and the placed slice's own checks on their bad inputs; part of `make signoff`, outside CI |
 | `make place picture` | the slice through detailed placement and its picture |
-| `make backend` | the slice's clock tree, routing, routed repair, ECO (flop and logic VT swaps), two rounds of useful skew and hold repair and a round that gives output-port registers still missing setup the x4 flop (`make eco-rounds`), final database, GDS, abstract and timing views |
+| `make backend` | the slice's clock tree, routing, routed repair, ECO (flop and logic VT swaps), two rounds of useful skew and hold repair, a round that gives the launching registers of setup misses still left the x4 flop, a round that moves each SRAM clock buffer from its row end to the nearest supply strap, the ECO again, a hold round and a last VT swap of the logic on any path still missing setup (`make eco-rounds`), final database, GDS, abstract and timing views |
 | `make repair` | the slice's slew and hold repair on the extracted routed database (sizing before buffering, no setup moves or gate clones), with only the changed nets routed again and a retry where the router stops with DRT-1231; in `make backend` since its route held after extraction (`ECO_INPUT` defaults to it; runs/slice-repair-extracted.rst, runs/slice-eco-4657c1b.rst) |
 | `make rc-correlation` | the slice's placement and global-route estimates against the extraction of its routed database, per layer, net and path (runs/slice-rc-correlation.rst) |
 | `make views` | the hand-off views of both levels from their final databases, one folder a level under build/handoff (doc/integration.rst lists the files) |
