@@ -9,7 +9,9 @@ on the west edge. Ports, fields, commands and orders are specified in doc/interf
 floorplan and the derivation of every budget in doc/plan.rst.
 
 Both levels are signed off: the release runs of release 1.0 read SIGNOFF PASS at ``adm_slice``
-and at ``adm_top`` (doc/release.rst). Every figure below names the run that measured it, and
+and at ``adm_top`` (doc/release.rst). The design described here, with the repairs after release
+1.0, was rebuilt and read SIGNOFF PASS at both levels in its own build (``slice-ir-655c36d`` and
+``top-repair-655c36d``), but has not been released. Every figure below names the run that measured it, and
 runs/runs.rst gives the commit of each run. The figures are those of the release build,
 ``release-7659d53``, unless a row names another run:
 

@@ -833,6 +833,19 @@ table.
      - 0 (drc)
      - 220.32 x 110.16 um
      - 69,396
+   * - `top-repair-655c36d <top-repair-655c36d.rst>`_
+     - e4aa593 (flow), RTL of 7fe4518
+     - ``adm_top``
+     - final database, GDS and views on the slice of ``slice-ir-655c36d``; sign-off run SIGNOFF
+       PASS (29 checks, record written); flat timing with no miss (setup +0.6 ps at SS, hold
+       +5.2 ps at FF)
+     - +13.8 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0 (drc)
+     - die 931.8 x 313.2 um
+     - 28,093 (logic cells of the final top)
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.
@@ -840,7 +853,8 @@ with scan, less the ten macros. The area column gives the die and the utilizatio
 .. figure:: adm_top_routed.png
    :width: 600
 
-   The routed top of ``release-7659d53``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7:
+   The routed top of ``top-repair-655c36d``, 931.8 x 313.2 um, drawn from its GDS on M2 to M7
+   (``make top-routed-picture``):
    the eight slices in two mirrored rows, their SRAM columns at the west and east edges, and the
    crossbar in the spine between the rows.
 

@@ -21,16 +21,16 @@ adm_top,bench_decisions_per_cycle,8
 adm_top,bench_egress_busy_ppm,625
 adm_top,bench_latency_cycles,9
 adm_top,bench_latency_min_cycles,9
-adm_top,cell_area_um2,5221.23
+adm_top,cell_area_um2,5118.73
 adm_top,core_area_um2,289163
 adm_top,die_area_um2,291847
-adm_top,excepted_endpoints,741
+adm_top,excepted_endpoints,733
 adm_top,exceptions,20
-adm_top,hold_slack_ns,0.010043
+adm_top,hold_slack_ns,0.010187
 adm_top,max_delays_ns,16.25
 adm_top,period_ns,1.25
-adm_top,power_mw,552.565
-adm_top,setup_slack_ns,0.018903
-adm_top,synth_cells,22439
-adm_top,timed_endpoints,20967
-adm_top,wire_length_um,1.46961e+06
+adm_top,power_mw,556.684
+adm_top,setup_slack_ns,0.013771
+adm_top,synth_cells,21650
+adm_top,timed_endpoints,20983
+adm_top,wire_length_um,1.45988e+06

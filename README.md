@@ -12,10 +12,10 @@ from an asynchronous management channel. The target is ASAP7, with 80 SRAM macro
 
 ## Targets
 
-**Release 1.0 is signed off at both levels; the design on main is not yet.** Four repairs after
-release 1.0 changed the RTL of both levels and the flat timing check (next section), and their
-layout is being rebuilt. Every figure in the table below is that of release 1.0 unless its run
-says otherwise.
+**Release 1.0 is signed off at both levels. The design on main, with four repairs after release
+1.0 (next section), has been rebuilt and signed off at both levels in its own build, not yet as
+a release.** Every figure in the table below is that of release 1.0 unless its run says
+otherwise; the next section gives the figures of the rebuild.
 
 Release 1.0 (doc/release.rst) was built by `make signoff` from
 a clean checkout in an empty build folder. `make signoff` of 7659d53 in that build reads SIGNOFF
@@ -50,7 +50,7 @@ runs and runs/ holds their records.
 | coverage | 90% of lines and branches | top 99.3% and 97.5%; slice 99.5% and 97.6% | `release-7659d53` | met |
 | withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in each of the twelve files: synthesized, placed, final and hand-off netlists and DEFs of both levels (output below) | `release-7659d53` | met |
 
-## In progress: repairs after release 1.0
+## Repairs after release 1.0
 
 These went into the RTL and the checks after release 1.0, each with a bench test that fails on the
 release's RTL and passes now (doc/design_review.rst, R4-1 to R4-8):
@@ -65,21 +65,36 @@ release's RTL and passes now (doc/design_review.rst, R4-1 to R4-8):
 - `make top-flat-timing` misses on a negative setup or hold slack in any mode and corner, and its
   damaged target must miss each kind; `make test-flat-timing` shows both on a small test chip in CI.
 
-State of the rebuild, from an empty build folder (runs/runs.rst):
+The rebuild (runs/runs.rst), in one build folder, at the flow's thread counts:
 
-- The slice with the source queue (`slice-repair-7fe4518`) routes with setup +0.07 ps at SS and
-  hold +6.1 ps at FF in sign-off, after a third routed round that gives the launching register of
-  each remaining setup miss the x4 flop. Its sign-off run reads SIGNOFF FAIL on two items, both in
-  signoff/pending: static IR drop 1.25% on VDD against the 1% share (0.86% at release 1.0), at two
-  SRAM clock buffers at a row end near the north edge, cause not found; and the record of the
-  release's figures, which the queue moved by over 2% (69,396 cells synthesized).
-- The top on that slice was routed (`top-repair-e4aa593`: setup +17.7 ps, hold +8.5 ps on its
-  extraction, 77 slew pins) and its first routed repair round read +18.5 ps, +10.0 ps and 3 slew
-  pins. Its later rounds, finish and sign-off run have not been made, so nothing of the top is
-  signed off for the current design.
-- The slice's own checks pass on it (insertion 262.5 ps and skew 67.2 ps at SS, SLVT 21.5%, M1 to
-  M6, scan shift through 6,922 flops). Flat timing, the hand-off views and the top's own checks
-  have not been run on the rebuild.
+- The slice was built from an empty folder with the source queue (`slice-repair-7fe4518`, RTL of
+  7fe4518) and taken on from its third routed round (`slice-ir-655c36d`, flow of 655c36d): its two
+  SRAM clock buffers of ingress bank 2 stood at a row end 4.6 um of rail from the nearest via up to
+  the M5 straps, which stop at the macro's halo, and dropped 1.25% of VDD. A fourth routed round
+  moves every SRAM clock buffer along its row to the nearest strap; a VT-swap ECO, a hold round and
+  a last VT swap of the logic on one path then mended the timing that the move changed.
+- The top was rebuilt on that slice from its clock tree (`top-repair-655c36d`): routed, repaired
+  in three routed rounds, streamed, and its hand-off views written.
+
+| figure | release 1.0 | rebuild | run |
+|---|---|---|---|
+| slice sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (record written by the run's `--record`) | `slice-ir-655c36d` |
+| top sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (record written by the run's `--record`) | `top-repair-655c36d` |
+| slice setup at SS, hold at FF | +0.15 ps, +5.3 ps | +0.63 ps, +6.07 ps | `slice-ir-655c36d` |
+| top setup at SS, hold at FF | +18.9 ps, +10.0 ps | +13.8 ps, +10.2 ps | `top-repair-655c36d` |
+| flat timing, func | setup +0.2 ps at SS, hold +5.0 ps at FF | setup +0.6 ps at SS, hold +5.2 ps at FF, no miss in any session (shift: hold +11.0 ps at SS, +6.1 ps at FF) | `top-repair-655c36d`, `make top-flat-timing` |
+| chip insertion and skew, SS | 509.3 ps, 92.2 ps | 501.8 ps, 77.6 ps (FF: 349.5 ps, 68.3 ps) | as above |
+| static IR drop, slice | 0.86% VDD, 0.79% VSS | 0.52% VDD, 0.51% VSS | `slice-ir-655c36d` |
+| static IR drop, top | 1.64% VDD, 1.81% VSS | 1.65% VDD, 1.82% VSS | `top-repair-655c36d` |
+| slice cells synthesized | 67,928 | 69,396 | `slice-ir-655c36d` |
+| power, slice (TT, workload) | 68.04 mW | 68.57 mW | `slice-ir-655c36d` |
+| mutants, slice; top | 28/30, 19/20; 26/30, 17/20 | 28/30, 19/20 (survivors 18, 21 and 105); 26/30, 18/20 (survivors 8, 10, 13, 20 and 92, 109) | both runs |
+| coverage, slice; top | 99.5%, 97.6%; 99.3%, 97.5% | 99.2%, 97.4%; 99.1%, 96.9% | both runs |
+
+The slice's own checks pass on the rebuild (insertion 262.5 ps and skew 67.2 ps at SS, SLVT 21.5%,
+M1 to M6, scan shift through 6,922 flops in 8 chains), and so do the top's (channels 9.94 um, 80 SRAMs, 31,076 routed nets on M1 to M7, SLVT 13.4% of 28,093 cells, scan shift through 56,928 flops in the 9 chains over both levels), flat timing and its damaged inputs, the withdrawn macro check over all twelve netlists and DEFs, the four-state check and the bank map. No `make
+signoff` from a clean checkout and no `signoff run --release` has been made of the current design,
+so it is not a release.
 
 Release 1.0 had no ECO or metal-change script outside the flow, so nothing is kept apart for it:
 every stage of both levels is rebuilt by the flow from the current files.
@@ -135,9 +150,8 @@ ok   build/handoff/adm_top/adm_top.v: 0 x fakeregfile_128x64 (1 modules)
 check_withdrawn_macro: 12 files, 0 failed
 ```
 
-Open for the current design: sign-off of both levels after the repairs (above), with the slice's
-IR drop and record items in signoff/pending, the top's routed repair, sign-off run and flat
-timing, and the own checks of `make signoff` on the rebuild.
+Open for the current design: a release of it, that is `make signoff` from a clean checkout and
+`signoff run --release` at both levels (above).
 
 Open since release 1.0, each listed in signoff/pending as a note against the plan (no check of the
 sign-off command reads them):
@@ -159,7 +173,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side on `NUM_CORES` threads: lock, design, bench, mutants and coverage at the top; the slice through global placement with its early sign-off, and beside it the legalized placement (without repair) with the floorplan and scan check and the supply and grid check; the top synthesis with its early sign-off, then the slice's coverage. A clean clone of dd11237 passed in 1,448 s (24 minutes) at the default `NUM_CORES` of 14 on a machine that was also routing the top, most of it the top's mutant check (runs/ci-b15ef98.rst). The lanes of 0087175 were estimated at about 1,130 s (19 minutes) at 14 on an idle machine, from their parts timed on 3 cores; the CI runs of the landings of 98fac5f and 8afbadd on a clean checkout passed in 1,185 s (19.75 minutes) and 951 s (15.9 minutes), and a clean clone of e6c4f85 with an empty HOME in 862 s (14.4 minutes) at `NUM_CORES=6` beside a build of both levels. A clean clone of a7ba9c4 with an empty HOME passed in 617 s (10.3 minutes) at the default 14 on an idle machine. A clean clone of c115f18, with the flat timing check's test chip as an eleventh step, passed in 1,123 s at `NUM_CORES=6` beside the top's routed repair. The sign-off's own steps ahead of the first mutant then set the time (runs/ci-0087175.rst) |
+| `make ci` | the test command, in three lanes side by side on `NUM_CORES` threads: lock, design, bench, mutants and coverage at the top; the slice through global placement with its early sign-off, and beside it the legalized placement (without repair) with the floorplan and scan check and the supply and grid check; the top synthesis with its early sign-off, then the slice's coverage. A clean clone of dd11237 passed in 1,448 s (24 minutes) at the default `NUM_CORES` of 14 on a machine that was also routing the top, most of it the top's mutant check (runs/ci-b15ef98.rst). The lanes of 0087175 were estimated at about 1,130 s (19 minutes) at 14 on an idle machine, from their parts timed on 3 cores; the CI runs of the landings of 98fac5f and 8afbadd on a clean checkout passed in 1,185 s (19.75 minutes) and 951 s (15.9 minutes), and a clean clone of e6c4f85 with an empty HOME in 862 s (14.4 minutes) at `NUM_CORES=6` beside a build of both levels. A clean clone of a7ba9c4 with an empty HOME passed in 617 s (10.3 minutes) at the default 14 on an idle machine. A clean clone of c115f18, with the flat timing check's test chip as an eleventh step, passed in 1,123 s at `NUM_CORES=6` beside the top's routed repair. A clean clone of b6ab51a with an empty HOME passed in 1,118 s at `NUM_CORES=6` beside the top's routed repair. The sign-off's own steps ahead of the first mutant then set the time (runs/ci-0087175.rst) |
 | `make xcheck`, `make bank-map`, `make test-checks` | the four-state check, the bank map against doc/bank_map.rst, and the placed slice's own checks on their bad inputs; part of `make signoff`, outside CI |
 | `make place picture` | the slice through detailed placement and its picture |
 | `make backend` | the slice's clock tree, routing, routed repair, ECO (flop and logic VT swaps), two rounds of useful skew and hold repair, a round that gives the launching registers of setup misses still left the x4 flop, a round that moves each SRAM clock buffer from its row end to the nearest supply strap, the ECO again, a hold round and a last VT swap of the logic on any path still missing setup (`make eco-rounds`), final database, GDS, abstract and timing views |
