@@ -95,5 +95,8 @@ Own checks on this build, as ``make signoff`` runs them: ``top-check`` (widest c
 ``top-flat-timing-damaged`` (each bad input misses: insertion 930.7 ps and skew 506.6 ps with one
 slice's tree slowed, and setup and hold with the data paths damaged), ``top-test-checks`` and
 ``check-withdrawn`` (0 of the withdrawn macro in each of the twelve netlists and DEFs) pass.
-``make views`` wrote both hand-off folders. ``top-check-scan-shift-cut`` (the chain cut, which
-must miss) was still running when this record was written.
+``make views`` wrote both hand-off folders. ``top-check-scan-shift-cut`` misses as it must on the
+cut chain::
+
+   MISS chain 2: the stream does not come back within 8000 cycles of its clock
+   MISS the chains hold 49873 flops, the netlists 56928
