@@ -176,7 +176,10 @@ include flow/handoff.mk
 # of the targets that the command does not measure. It takes hours and stays out of CI. A failing
 # own check is reported and the rest still run, so that one run shows every miss.
 # The sign-off runs come last and run alone, on 14 cores.
-# The back ends of both levels start no placement, so each level's placement is named first.
+# The back ends of both levels start no placement, so each level's placement is named first. The
+# slice is built by a make of its own ahead of the top's, whose make is told to take the routed
+# slice's abstract and views (SLICE_SOURCE=routed): one make over both levels would choose the
+# slice's stand-ins when it starts, before the slice exists.
 OWN_CHECKS := check-clock-tree check-vt-share check-layers check-scan-shift top-check-scan-shift check-withdrawn top-check \
 	top-flat-timing xcheck bank-map
 # Each of them on its own bad input, where the check itself must fail. The flat check also runs on
@@ -184,7 +187,9 @@ OWN_CHECKS := check-clock-tree check-vt-share check-layers check-scan-shift top-
 OWN_CHECK_TESTS := test-checks test-backend-checks top-test-checks top-check-scan-shift-cut test-flat-timing \
 	top-flat-timing-damaged
 .PHONY: signoff
-signoff: place backend top-place views top-finish top-gds
+signoff:
+	$(MAKE) place backend
+	$(MAKE) SLICE_SOURCE=routed top-place views top-finish top-gds
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
 	for test in $(OWN_CHECK_TESTS); do $(MAKE) $$test || { echo "own check test $$test failed"; status=1; }; done; \

@@ -48,7 +48,17 @@ top-early: $(TOP_SYNTH)/1_synth.v
 SLICE_PLACED := build/adm_slice/place/3_place.odb
 SLICE_ROUTED_LEF := $(SLICE)/final/adm_slice.lef
 SLICE_PLACED_LEF := $(TOP)/slice_abstract/adm_slice.lef
+# make reads the folder once, when it starts, so a make that also builds the slice would take the
+# stand-ins for the whole top. SLICE_SOURCE=routed names the routed slice's abstract and views
+# whether they exist yet or not, and make signoff gives it to the top's make.
+SLICE_SOURCE ?=
+ifeq ($(SLICE_SOURCE),routed)
+SLICE_LEF := $(SLICE_ROUTED_LEF)
+else ifeq ($(SLICE_SOURCE),)
 SLICE_LEF := $(if $(wildcard $(SLICE_ROUTED_LEF)),$(SLICE_ROUTED_LEF),$(SLICE_PLACED_LEF))
+else
+$(error SLICE_SOURCE is routed or empty, not $(SLICE_SOURCE))
+endif
 
 $(TOP)/digest/abstract: flow/adm_top/abstract.tcl FORCE
 	@test -s $(SLICE_PLACED) || { echo "$(SLICE_PLACED) is missing: run the slice flow first"; exit 1; }
@@ -93,7 +103,7 @@ SLICE_VIEWS := $(TOP)/slice_views
 SLICE_LATENCY ?= 280
 SLICE_ROUTED_SLOW := $(SLICE)/final/adm_slice_slow.lib
 SLICE_ROUTED_FAST := $(SLICE)/final/adm_slice_fast.lib
-ifneq ($(wildcard $(SLICE_ROUTED_SLOW)),)
+ifneq ($(SLICE_SOURCE)$(wildcard $(SLICE_ROUTED_SLOW)),)
 SLICE_LIB_SLOW ?= $(SLICE_ROUTED_SLOW)
 SLICE_LIB_FAST ?= $(SLICE_ROUTED_FAST)
 else
