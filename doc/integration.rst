@@ -8,10 +8,10 @@ decision per pipeline per cycle, and software configures the block through the m
 on the west edge. Ports, fields, commands and orders are specified in doc/interface.rst, and the
 floorplan and the derivation of every budget in doc/plan.rst.
 
-Both levels are signed off: the release runs of release 1.0 read SIGNOFF PASS at ``adm_slice``
-and at ``adm_top`` (doc/release.rst). The design described here, with the repairs after release
-1.0, was rebuilt and read SIGNOFF PASS at both levels in its own build (``slice-ir-655c36d`` and
-``top-repair-655c36d``), but has not been released. Every figure below names the run that measured it, and
+Release 1.0 is signed off: its release runs read SIGNOFF PASS at ``adm_slice`` and at ``adm_top``
+(doc/release.rst). The design described here is release 1.0 with the repairs after it (README) and
+is not signed off until one ``make signoff`` from a clean checkout passes at both levels; that run
+is in progress. Every figure below names the run that measured it, and
 runs/runs.rst gives the commit of each run. The figures are those of the release build,
 ``release-7659d53``, unless a row names another run:
 
@@ -429,8 +429,8 @@ The kit's SRAM macros have one typical Liberty view, which the flow reads at eve
 Open items
 ----------
 
-These items stand in signoff/pending. Neither is a check of the sign-off command, and both levels
-are signed off with them.
+These items stand in signoff/pending. Neither is a check of the sign-off command, and release 1.0
+was signed off with them.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +442,8 @@ are signed off with them.
      - 931.8 x 313.2 um against the planned 700 x 250 um, within the specification's 296,000 um2
      - ``release-7659d53``
    * - slice size
-     - 67,928 cells synthesized against the planned 24,000
-     - ``release-7659d53``
+     - 69,396 cells synthesized against the planned 24,000 (67,928 in release 1.0)
+     - ``slice-repair-7fe4518``
 
 Status registers to poll
 ------------------------

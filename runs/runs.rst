@@ -846,6 +846,19 @@ table.
      - 0 (drc)
      - die 931.8 x 313.2 um
      - 28,093 (logic cells of the final top)
+   * - `release-c1acdbd <release-c1acdbd.rst>`_
+     - 53f4be1, then c1acdbd (design files of 655c36d)
+     - both
+     - in progress: ``make signoff`` from a clean clone in an empty folder; the slice to its final
+       database and views, each stage the same sha256 as in ``slice-ir-655c36d``; the first start's
+       top ran on the stand-in slice views and was stopped; the top built again from its floorplan
+     - 0.0 ps (slice, flow's extraction)
+     - 0
+     - 0.0 ps (slice)
+     - not run
+     - not run
+     - 220.32 x 110.16 um (slice)
+     - 69,396 (slice)
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.

@@ -12,10 +12,12 @@ from an asynchronous management channel. The target is ASAP7, with 80 SRAM macro
 
 ## Targets
 
-**Release 1.0 is signed off at both levels. The design on main, with four repairs after release
-1.0 (next section), has been rebuilt and signed off at both levels in its own build, not yet as
-a release.** Every figure in the table below is that of release 1.0 unless its run says
-otherwise; the next section gives the figures of the rebuild.
+**Release 1.0 is signed off at both levels. The design on main is release 1.0 with four repairs
+(next section) and is not signed off:** a design is signed off when one `make signoff` from a
+clean checkout gives SIGNOFF PASS at every level and every own check passes, and that run of the
+design on main, from a clean clone in an empty build folder (begun at 53f4be1, started
+again at c1acdbd), is in progress (`release-c1acdbd` in runs/runs.rst). Every figure in the table below is that of release
+1.0, whose design files are those of 7659d53.
 
 Release 1.0 (doc/release.rst) was built by `make signoff` from
 a clean checkout in an empty build folder. `make signoff` of 7659d53 in that build reads SIGNOFF
@@ -65,45 +67,19 @@ release's RTL and passes now (doc/design_review.rst, R4-1 to R4-8):
 - `make top-flat-timing` misses on a negative setup or hold slack in any mode and corner, and its
   damaged target must miss each kind; `make test-flat-timing` shows both on a small test chip in CI.
 
-The rebuild (runs/runs.rst), in one build folder, at the flow's thread counts:
-
-- The slice was built from an empty folder with the source queue (`slice-repair-7fe4518`, RTL of
-  7fe4518) and taken on from its third routed round (`slice-ir-655c36d`, flow of 655c36d): its two
-  SRAM clock buffers of ingress bank 2 stood at a row end 4.6 um of rail from the nearest via up to
-  the M5 straps, which stop at the macro's halo, and dropped 1.25% of VDD. A fourth routed round
-  moves every SRAM clock buffer along its row to the nearest strap; a VT-swap ECO, a hold round and
-  a last VT swap of the logic on one path then mended the timing that the move changed.
-- The top was rebuilt on that slice from its clock tree (`top-repair-655c36d`): routed, repaired
-  in three routed rounds, streamed, and its hand-off views written.
-
-| figure | release 1.0 | rebuild | run |
-|---|---|---|---|
-| slice sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (record written by the run's `--record`) | `slice-ir-655c36d` |
-| top sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (record written by the run's `--record`) | `top-repair-655c36d` |
-| slice setup at SS, hold at FF | +0.15 ps, +5.3 ps | +0.63 ps, +6.07 ps | `slice-ir-655c36d` |
-| top setup at SS, hold at FF | +18.9 ps, +10.0 ps | +13.8 ps, +10.2 ps | `top-repair-655c36d` |
-| flat timing, func | setup +0.2 ps at SS, hold +5.0 ps at FF | setup +0.6 ps at SS, hold +5.2 ps at FF, no miss in any session (shift: hold +11.0 ps at SS, +6.1 ps at FF) | `top-repair-655c36d`, `make top-flat-timing` |
-| chip insertion and skew, SS | 509.3 ps, 92.2 ps | 501.8 ps, 77.6 ps (FF: 349.5 ps, 68.3 ps) | as above |
-| static IR drop, slice | 0.86% VDD, 0.79% VSS | 0.52% VDD, 0.51% VSS | `slice-ir-655c36d` |
-| static IR drop, top | 1.64% VDD, 1.81% VSS | 1.65% VDD, 1.82% VSS | `top-repair-655c36d` |
-| slice cells synthesized | 67,928 | 69,396 | `slice-ir-655c36d` |
-| power, slice (TT, workload) | 68.04 mW | 68.57 mW | `slice-ir-655c36d` |
-| mutants, slice; top | 28/30, 19/20; 26/30, 17/20 | 28/30, 19/20 (survivors 18, 21 and 105); 26/30, 18/20 (survivors 8, 10, 13, 20 and 92, 109) | both runs |
-| coverage, slice; top | 99.5%, 97.6%; 99.3%, 97.5% | 99.2%, 97.4%; 99.1%, 96.9% | both runs |
-
-The slice's own checks pass on the rebuild (insertion 262.5 ps and skew 67.2 ps at SS, SLVT 21.5%,
-M1 to M6, scan shift through 6,922 flops in 8 chains), and so do the top's (channels 9.94 um, 80 SRAMs, 31,076 routed nets on M1 to M7, SLVT 13.4% of 28,093 cells, scan shift through 56,928 flops in the 9 chains over both levels), flat timing and its damaged inputs, the withdrawn macro check over all twelve netlists and DEFs, the four-state check and the bank map. No `make
-signoff` from a clean checkout and no `signoff run --release` has been made of the current design,
-so it is not a release.
-
-Release 1.0 had no ECO or metal-change script outside the flow, so nothing is kept apart for it:
-every stage of both levels is rebuilt by the flow from the current files.
+The repairs went into rtl/, the checks and the flow, not into ECOs on the release databases:
+`make signoff` builds both levels again from synthesis. For the slice's supply, a fourth routed
+round (flow/adm_slice/supply.tcl) moves each SRAM clock buffer from its row end beside the macro
+to the nearest M5 strap, and a VT-swap ECO, a hold round and a last VT swap (flow/adm_slice/last_swap.tcl)
+follow it. Every routed round and ECO of both levels is a stage of `make backend` or `make
+top-finish`, so `make signoff` runs each of them; no round script is kept outside the build.
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit e94d0a2. The RTL of both levels and the specification are frozen
-there, and a change asked for after the release goes in as an ECO. A closure change goes into rtl/
-with the report that calls for it, and the bench passes unchanged:
+RTL freeze was declared at commit e94d0a2 for release 1.0. The repairs after release 1.0 (above)
+changed the RTL, the specification, the bench and the flow, and both levels are built again from
+synthesis by `make signoff`; no ECO was made on the release databases. Before release 1.0, a
+closure change went into rtl/ with the report that called for it, and the bench passed unchanged:
 
 - the owner's counter update (fc2a443) and the ingress pool change (f847ea0) were shortened for
   the slice's setup misses on them after placement (-36.4 ps, then -6.0 ps, now -2.5 ps,
@@ -150,14 +126,15 @@ ok   build/handoff/adm_top/adm_top.v: 0 x fakeregfile_128x64 (1 modules)
 check_withdrawn_macro: 12 files, 0 failed
 ```
 
-Open for the current design: a release of it, that is `make signoff` from a clean checkout and
-`signoff run --release` at both levels (above).
+Open for the design on main: its sign-off, the `make signoff` from a clean checkout in progress
+(above), and `signoff run --release` at both levels on that build.
 
 Open since release 1.0, each listed in signoff/pending as a note against the plan (no check of the
 sign-off command reads them):
 
-- The slice's size against the plan: 67,928 cells synthesized against the planned 24,000. The
-  plan was corrected to the measured size; the specification's cell figures are estimates.
+- The slice's size against the plan: 69,396 cells synthesized with the RTL on main (67,928 in
+  release 1.0) against the planned 24,000. The plan was corrected to the measured size; the
+  specification's cell figures are estimates.
 - The top's die against the plan: 931.8 x 313.2 um against the planned 700 x 250 um, within the
   specification's 296,000 um2.
 
@@ -190,7 +167,7 @@ installed on the machine. The protocol models need rumur (Debian package).
 | `make test-flat-timing` | the flat check and its damaged target on a small chip of ASAP7 cells in tests/cases/flat_timing, in under a minute with the kit alone: it must pass as it is and miss on each bad input; part of `make signoff`, outside CI |
 | `make top-routed-picture` | the routed top drawn from its GDS |
 | `make top-check-scan-shift` | a random stream through the nine top chains, top netlist and eight slice netlists in Verilator (`top-check-scan-shift-cut` must fail) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks and each own check on its bad input (hours, outside CI). The slice runs at 8 threads a stage, the top at 4 to placement, 8 after it and 14 in its detailed routes. A top sign-off run at 14 cores takes up to 37 GB, so no other sign-off run may share a 47 GB machine with it |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks and each own check on its bad input (hours, outside CI). The slice is built by a make of its own, then the top by one that takes the routed slice's abstract and views (`SLICE_SOURCE=routed`; without it a top target takes the placed slice's abstract and stand-in views until the routed ones exist). The slice runs at 8 threads a stage, the top at 4 to placement, 8 after it and 14 in its detailed routes. A top sign-off run at 14 cores takes up to 37 GB, so no other sign-off run may share a 47 GB machine with it |
 | `make model` | the three Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 
