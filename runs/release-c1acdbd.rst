@@ -7,7 +7,8 @@ machine. It began on a clone of 53f4be1 and, after the first start below, was st
 same clone pulled to c1acdbd, in the same build folder. The two commits differ in the Makefile and
 flow/adm_top/top.mk only; the design files are those of 655c36d.
 
-This record is in progress: the top was being built again when it was last written.
+This record is in progress: the top was in its second routed repair round when it was last
+written, and no own check or sign-off run of this build has run yet.
 
 The slice
 ---------
@@ -54,3 +55,12 @@ then the top in a second one with ``SLICE_SOURCE=routed``, which names the route
 and views whether they exist or not; a value other than ``routed`` or empty stops make. With the
 change the top's digests name ``build/adm_slice/final/adm_slice.lef`` again, whose sha256 is the
 one in the digests of ``top-repair-655c36d``, so the top was built again from its floorplan.
+
+The top, second start
+---------------------
+
+From c1acdbd the top's make read ``build/adm_slice/final/adm_slice.lef`` and the routed slice's
+views. Its floorplan, tap cells, placement, grid, clock tree, global route (14:15), detailed route
+(14:50, 35 min at 14 threads) and first routed repair round (15:22) each wrote a database with the
+same sha256 as the one in the build folder of ``top-repair-e4aa593`` and ``top-repair-655c36d``.
+The second repair round was routing when this was written.

@@ -852,6 +852,7 @@ table.
      - in progress: ``make signoff`` from a clean clone in an empty folder; the slice to its final
        database and views, each stage the same sha256 as in ``slice-ir-655c36d``; the first start's
        top ran on the stand-in slice views and was stopped; the top built again from its floorplan
+       to its first routed repair round, each stage the same sha256 as in ``top-repair-655c36d``
      - 0.0 ps (slice, flow's extraction)
      - 0
      - 0.0 ps (slice)
