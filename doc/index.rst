@@ -10,7 +10,7 @@ at 800 MHz on ASAP7.
 - `Counter bank map <bank_map.rst>`_: bank and word of every counter entry
 - `Design review <design_review.rst>`_: findings on the plan and what covers them
 - `Integration notes <integration.rst>`_: views, placement, clocks and what the chip must guarantee
-- `Release 1.0 <release.rst>`_: what the release contains, its figures and what is signed off
+- `Releases <release.rst>`_: releases 1.1 and 1.0, what each contains, its figures and what is signed off
 - `Protocol models <protocol_models.rst>`_: Murphi models of the counter protocol and what they found
 - `Runs <../runs/runs.rst>`_: every bench, check and flow run, with a record of each that decided
   something

@@ -8,16 +8,15 @@ decision per pipeline per cycle, and software configures the block through the m
 on the west edge. Ports, fields, commands and orders are specified in doc/interface.rst, and the
 floorplan and the derivation of every budget in doc/plan.rst.
 
-Release 1.0 is signed off: its release runs read SIGNOFF PASS at ``adm_slice`` and at ``adm_top``
-(doc/release.rst). The design described here is release 1.0 with the repairs after it (README) and
-is not signed off until one ``make signoff`` from a clean checkout passes at both levels; that run
-is in progress. Every figure below names the run that measured it, and
-runs/runs.rst gives the commit of each run. The figures are those of the release build,
-``release-7659d53``, unless a row names another run:
+Release 1.1 is signed off: the sign-off runs of its ``make signoff`` and its release runs read
+SIGNOFF PASS at ``adm_slice`` and at ``adm_top`` (doc/release.rst). Its design files are those of
+c1acdbd, release 1.0 with the repairs that the README lists. Every figure below names the run that
+measured it, and runs/runs.rst gives the commit of each run. The figures are those of the release
+1.1 build, ``release-c1acdbd``, unless a row names another run:
 
-- the slice, equal stage for stage to the signed-off slice of ``slice-eco-4657c1b``,
-- the top on that slice, routed, repaired on its extraction in three rounds
-  (``top-route-ac03a56``), and signed off by its release run,
+- the slice, built from synthesis with the RTL of 7fe4518, its routed repair, ECOs and rounds,
+- the top on that slice's abstract and views, routed and repaired on its extraction in three
+  rounds,
 - flat timing, ``make top-flat-timing``'s script over both final netlists of that build.
 
 Placement and edges
@@ -208,35 +207,36 @@ insertion only through a flat timing run of both netlists with their parasitics,
      - budget
      - run
    * - slice clock pins (8)
-     - 231.1 to 239.1
+     - 228.5 to 235.9
      -
      - 245 ps
-     - ``release-7659d53``, extracted
+     - ``release-c1acdbd``, extracted
    * - inside one slice, from its clock pin
-     - 267.0, skew 79.0
-     - skew 58.2
+     - 262.5, skew 67.2
+     - 170.1, skew 43.1
      - 270 ps
-     - ``release-7659d53``
-   * - top registers (1,082)
-     - 464.6 to 509.3, 491.3 on average
-     -
+     - ``release-c1acdbd``
+   * - top registers (1,087)
+     - 447.3 to 475.4, 461.8 on average
+     - 281.3 to 301.4
      - 595 ps
-     - ``release-7659d53``, extracted
-   * - every ``clk`` sink of the chip (54,682)
-     - 509.3 at the latest, skew 92.2
-     - 355.8 at the latest, skew 68.3
+     - ``release-c1acdbd``, extracted and flat
+   * - every ``clk`` sink of the chip (56,607)
+     - 501.8 at the latest, skew 77.6
+     - 349.5 at the latest, skew 68.3
      - 595 ps, skew 100 ps
-     - ``release-7659d53``, flat
+     - ``release-c1acdbd``, flat
 
-The chip's sinks are the 1,082 top registers and the clock pins of the slices' registers and SRAMs.
+The chip's sinks are the 1,087 top registers and the clock pins of the slices' registers and SRAMs.
 The clock enters on a repeated trunk of SLVT buffers from the pin to the spine centre,
 where the top's register tree and a symmetric trunk to the eight slices branch off. The top's
 register tree is built against the latency of the slices' registers that their timing view gives,
-with 6 delay buffers ahead of its root, so the top's registers sit inside the slices' window and
-the ports into the slices keep their hold by buffers in the data paths. At SS the latest sink is a
-pool-unit register and the earliest a slice register; at FF the latest is an SRAM write clock in
-``u_slice_1``. The same figures hold in shift mode. ``mgmt_clk`` enters on its own repeated trunk
-from the west pin to its tree and reaches its 469 top registers with 271.4 to 281.8 ps of insertion at SS.
+with 7 delay buffers ahead of its root, so the top's registers sit inside the slices' window and
+the ports into the slices keep their hold by buffers in the data paths. At SS the latest sink is an
+owner register in ``u_slice_5`` and the earliest one in ``u_slice_0``; at FF the latest is an owner
+register in ``u_slice_5`` and the earliest a pool-unit register. The same figures hold in shift
+mode. ``mgmt_clk`` enters on its own repeated trunk from the west pin to its tree and reaches its
+469 top registers with 271.9 to 284.3 ps of insertion at SS.
 
 In shift mode the flat run finds no arrival at 10,960 of the ``clk`` sinks, because the timer
 passes no edge through a clock gate whose test enable is held high. They are counted apart, and the
@@ -349,23 +349,23 @@ check draws each slice's current, from the slice's own run, at the slice's suppl
      - limit
      - run
    * - slice power
-     - 68.04 mW
+     - 68.57 mW
      -
-     - ``release-7659d53``
+     - ``release-c1acdbd``
    * - block power, each slice at its own figure
-     - 552.6 mW
+     - 556.7 mW
      -
-     - ``release-7659d53``
+     - ``release-c1acdbd``
    * - slice static IR drop
-     - 0.86% on VDD, 0.79% on VSS
+     - 0.52% on VDD, 0.51% on VSS
      - 1%
-     - ``release-7659d53``
+     - ``release-c1acdbd``
    * - top static IR drop
-     - 1.64% on VDD, 1.81% on VSS
+     - 1.65% on VDD, 1.82% on VSS
      - 2%
-     - ``release-7659d53``
+     - ``release-c1acdbd``
 
-Added up, the two levels take 2.50% (VDD) and 2.60% (VSS) of the 3% a rail.
+Added up, the two levels take 2.17% (VDD) and 2.33% (VSS) of the 3% a rail.
 
 Hand-off views
 --------------
@@ -373,8 +373,8 @@ Hand-off views
 ``make views`` writes one folder a level from the final databases, build/handoff/adm_slice and
 build/handoff/adm_top, each with a SHA256SUMS file. The bank map is doc/bank_map.rst, written by
 scripts/bank_map.tcl. The SRAM macros' own LEF and Liberty come from the kit and are not part of
-the hand-off. The folders of release 1.0 were written by ``make signoff`` in the release build
-(``release-7659d53``), from the final databases that its release runs signed off; their checksums
+the hand-off. The folders of release 1.1 were written by ``make signoff`` in the release build
+(``release-c1acdbd``), from the final databases that its release runs signed off; their checksums
 are listed in that record.
 
 .. list-table::
@@ -411,7 +411,7 @@ are listed in that record.
 
 ``make check-withdrawn`` reads both hand-off netlists together with every netlist and DEF that the
 flows write, and counts ``fakeregfile_128x64`` in each. The withdrawn macro must appear in none
-(none of the twelve files holds it in ``release-7659d53``).
+(none of the twelve files holds it in ``release-c1acdbd``).
 
 Each level has one SPEF and no SPEF per corner. The kit's extraction rules hold a single corner,
 so the final stage extracts once and the flow reads that file at SS, TT and FF alike. The corners
@@ -429,7 +429,7 @@ The kit's SRAM macros have one typical Liberty view, which the flow reads at eve
 Open items
 ----------
 
-These items stand in signoff/pending. Neither is a check of the sign-off command, and release 1.0
+These items stand in signoff/pending. Neither is a check of the sign-off command, and release 1.1
 was signed off with them.
 
 .. list-table::
@@ -440,10 +440,10 @@ was signed off with them.
      - run
    * - top die
      - 931.8 x 313.2 um against the planned 700 x 250 um, within the specification's 296,000 um2
-     - ``release-7659d53``
+     - ``release-c1acdbd``
    * - slice size
      - 69,396 cells synthesized against the planned 24,000 (67,928 in release 1.0)
-     - ``slice-repair-7fe4518``
+     - ``release-c1acdbd``
 
 Status registers to poll
 ------------------------

@@ -847,19 +847,19 @@ table.
      - die 931.8 x 313.2 um
      - 28,093 (logic cells of the final top)
    * - `release-c1acdbd <release-c1acdbd.rst>`_
-     - 53f4be1, then c1acdbd (design files of 655c36d)
+     - 53f4be1, then c1acdbd (design files of c1acdbd)
      - both
-     - in progress: ``make signoff`` from a clean clone in an empty folder; the slice to its final
-       database and views, each stage the same sha256 as in ``slice-ir-655c36d``; the first start's
-       top ran on the stand-in slice views and was stopped; the top built again from its floorplan
-       to its first routed repair round, each stage the same sha256 as in ``top-repair-655c36d``
-     - 0.0 ps (slice, flow's extraction)
+     - release 1.1: ``make signoff`` from a clean clone in an empty folder, in three starts on the
+       same clone and folder; every stage database equal to those of ``slice-ir-655c36d`` and
+       ``top-repair-655c36d``; every own check passes and fails on its bad input; sign-off runs
+       SIGNOFF PASS at both levels (28 and 29 checks), release runs SIGNOFF PASS (29 and 30)
+     - +0.63 ps (slice), +13.8 ps (top)
      - 0
-     - 0.0 ps (slice)
-     - not run
-     - not run
-     - 220.32 x 110.16 um (slice)
-     - 69,396 (slice)
+     - +6.07 ps (slice), +10.2 ps (top)
+     - 0 (router)
+     - 0 (drc)
+     - die 931.8 x 313.2 um
+     - 69,396 (slice), 28,093 (top)
 
 WNS and TNS are setup figures at SS. The cells of a slice run are those of its synthesized netlist
 with scan, less the ten macros. The area column gives the die and the utilization after placement.

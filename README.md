@@ -12,47 +12,48 @@ from an asynchronous management channel. The target is ASAP7, with 80 SRAM macro
 
 ## Targets
 
-**Release 1.0 is signed off at both levels. The design on main is release 1.0 with four repairs
-(next section) and is not signed off:** a design is signed off when one `make signoff` from a
-clean checkout gives SIGNOFF PASS at every level and every own check passes, and that run of the
-design on main, from a clean clone in an empty build folder (begun at 53f4be1, started
-again at c1acdbd), is in progress (`release-c1acdbd` in runs/runs.rst). Every figure in the table below is that of release
-1.0, whose design files are those of 7659d53.
-
-Release 1.0 (doc/release.rst) was built by `make signoff` from
-a clean checkout in an empty build folder. `make signoff` of 7659d53 in that build reads SIGNOFF
-PASS at `adm_slice` (29 checks) and at `adm_top` (30 checks) with every own check passing, and
-`signoff run --release` reads SIGNOFF PASS at both levels on the same build. The record is `release-7659d53` (checkout of 7659d53; the flow of the build is that of
-f053eee, whose stage digests it matched). Each figure below names its run. The slice of the
-release build is the slice of `slice-eco-4657c1b` again, stage for stage. runs/runs.rst lists the
-runs and runs/ holds their records.
+**Release 1.1 is signed off at both levels.** Its design files are those of c1acdbd: release 1.0
+with the four repairs of the next section. A design is signed off when one `make signoff` from a
+clean checkout gives SIGNOFF PASS at every level and every own check passes. The `make signoff` of
+release 1.1 ran in a clean clone with an empty build folder; it began at 53f4be1 and was started
+again twice at c1acdbd on the same clone and folder, whose stage digests kept every finished stage
+(the top was built again from its floorplan on the routed slice's views). Its sign-off runs read
+SIGNOFF PASS at `adm_slice` (28 checks) and `adm_top` (29 checks) with every own check
+passing and each own check failing on its bad input, and `signoff run --release` on the same
+build read SIGNOFF PASS at both levels (29 and 30 checks). The lock check, which compares
+signoff/'s limits with the specification's, found none beside the clone of `make signoff` and was
+not applicable there; it passed in the release runs, which ran from a checkout of c1acdbd beside
+them on the same build folder. The
+record is `release-c1acdbd` (runs/runs.rst lists the runs and runs/ holds their records), and
+every figure below is that build's unless its row names another run. Release 1.0 (design files of
+7659d53) is in doc/release.rst beside it.
 
 | target | specification | measured | run (commit) | status |
 |---|---|---|---|---|
-| decision latency, port to port | at most 9 cycles | exactly 9 for each of 12,008 decisions of the workload, on the RTL and in sign-off's gate-level runs of both final netlists (four starts each: the slice's inside the RTL top, the top's with the slices' RTL) | `release-7659d53` (7659d53) | met |
+| decision latency, port to port | at most 9 cycles | exactly 9 for each of 12,008 decisions of the workload, on the RTL and in sign-off's gate-level runs of both final netlists (four starts each: the slice's inside the RTL top, the top's with the slices' RTL) | `release-c1acdbd` (c1acdbd) | met |
 | decisions per cycle, 8 pipelines | at least 8.0 | 8.000, with eight decisions in every cycle of the 1,200-cycle window, on the RTL and on both final netlists | as above | met |
 | egress busy denials, uniform load | reported | 625 ppm (6 of 9,600 in the window), the same on the RTL and both final netlists | as above | reported |
-| core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | -35.3 ps, TNS -0.37 ns on the RC fitted to extraction (-2.5 ps on the platform's RC values) | `slice-backend-5626008` (5626008), `slice-place-f847ea0` (f847ea0) | met |
-| core clock, slice routed | 800 MHz, setup and hold at SS and FF | sign-off's slack check passes 36 of 36 items: setup +0.15 ps at SS, hold +5.3 ps at FF | `release-7659d53` (the slice of `slice-eco-4657c1b`) | met |
-| core clock, top | same | sign-off's slack check passes 36 of 36 items: setup +18.9 ps at SS, hold +10.0 ps at FF | `release-7659d53` | met |
-| core clock, flat over both levels | same | func at SS: setup +0.2 ps, hold +14.6 ps over both final netlists; func at FF: setup +263.8 ps, hold +5.0 ps; shift at SS: hold +21.4 ps and at FF +6.2 ps, over the sinks that have an arrival there (10,960 slice sinks behind clock gates whose test enable is held high have none); no session reports a miss | `release-7659d53`, `make top-flat-timing` | met in both modes at SS and FF |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff`'s run and in the release run, 29 checks each (electrical, clocks, IR, drc, lvs, 24 netlist simulations, mutants 28 of 30 and 19 of 20) | `release-7659d53` | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff`'s run and in the release run, 30 checks each (drc on 602 of 3,008 windows, lvs, routing, slack, electrical, clocks, IR, bench, 24 netlist simulations, coverage, mutants) | `release-7659d53` | met |
-| slew | at most 320 ps | slice: none over at any corner; top: none over at any corner or mode, worst 316.8 ps at SS (311.3 ps at TT, 310.5 ps at FF). 67 pins over at SS before the routed repair rounds | `release-7659d53`, `top-route-ac03a56` | met |
-| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | flat over the chip: 509.3 ps at SS at a pool-unit register and 355.8 ps at FF at an SRAM write clock; slice alone 267.0 ps at SS | `release-7659d53` flat and own checks | met at SS and FF |
-| skew | at most 100 ps over the chip | flat over the chip: 92.2 ps at SS over 54,682 sinks, 68.3 ps at FF; slice alone 79.0 ps at SS and 58.2 ps at FF | `release-7659d53` flat and own checks | met at SS and FF |
-| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.86% on VDD and 0.79% on VSS; top 1.64% on VDD and 1.81% on VSS with each slice drawing its own run's 68.04 mW; 2.50% and 2.60% for both levels together | `release-7659d53` | met |
-| slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 67,928 synthesized and 73,885 routed with the RTL of f847ea0 (64,679 and 71,610 in f4f227e) | `release-7659d53` | open (planned size corrected in doc/plan.rst) |
-| top cells | planned 16,000, limit 32,000 | 28,641 routed | `release-7659d53` | met |
-| slice outline | 220.32 x 110.16 um (23,790 to 24,760 um2) at 52% utilization | 24,270.5 um2, 56.1% routed with macros | `slice-backend-5626008` (5626008), again in `release-7659d53` | met |
-| top outline | at most 296,000 um2, two rows of four slices, channels at most 12 um | 931.8 x 313.2 um (291,847 um2), 9.94 um channels | `release-7659d53` | met (larger than the planned 700 x 250 um) |
-| SLVT share | at most 25% of cells | slice 20.6%, top 12.9% | `release-7659d53` own checks | met |
-| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6 (`make check-layers`), top M1 to M7 (wire on M7, none on M8 and M9 but the grid; `make top-check`) | `release-7659d53` own checks | met |
-| mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 26 of 30 and 17 of 20 (survivors 7, 9, 12, 18 and 91, 92, 108); slice 28 of 30 and 19 of 20 (survivors 18, 20 and 105). The top passes because the owner's rework took old survivor 23 out of the draw, not through a better test; survivors 9 and 18 are reached by no test within the specification (`mutants-fc09d71`) | `release-7659d53` | met, with survivors listed |
-| coverage | 90% of lines and branches | top 99.3% and 97.5%; slice 99.5% and 97.6% | `release-7659d53` | met |
-| withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in each of the twelve files: synthesized, placed, final and hand-off netlists and DEFs of both levels (output below) | `release-7659d53` | met |
+| core clock, slice placed | WNS at least -62 ps at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | -36.2 ps, TNS -0.32 ns on the RC fitted to extraction | `release-c1acdbd` | met |
+| core clock, slice routed | 800 MHz, setup and hold at SS and FF | sign-off's slack check passes 36 of 36 items: setup +0.63 ps at SS, hold +6.07 ps at FF | `release-c1acdbd` | met |
+| core clock, top | same | sign-off's slack check passes 30 of 30 items: setup +13.8 ps at SS, hold +10.2 ps at FF | `release-c1acdbd` | met |
+| core clock, flat over both levels | same | func at SS: setup +0.6 ps, hold +11.0 ps over both final netlists; func at FF: setup +249.3 ps, hold +5.2 ps; shift at SS: hold +11.0 ps and at FF +6.1 ps, over the sinks that have an arrival there (10,960 slice sinks behind clock gates whose test enable is held high have none); no session reports a miss | `release-c1acdbd`, `make top-flat-timing` | met in both modes at SS and FF |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff`'s run (28 checks) and in the release run (29 checks): electrical, clocks, IR, drc, lvs, 24 netlist simulations, mutants 28 of 30 and 19 of 20 | `release-c1acdbd` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff`'s run (29 checks) and in the release run (30 checks): drc on 602 of 3,008 windows, lvs, routing, slack, electrical, clocks, IR, bench, 24 netlist simulations, coverage, mutants | `release-c1acdbd` | met |
+| slew | at most 320 ps | slice: none over at any corner, worst 271.3 ps at SS; top: none over at any corner or mode, worst 315.6 ps at SS (310.2 ps at TT, 309.5 ps at FF) | `release-c1acdbd` | met |
+| clock insertion | at most 595 ps through the hierarchy; 270 ps slice, 245 ps top trunk (doc/plan.rst) | flat over the chip: 501.8 ps at SS at a slice owner register and 349.5 ps at FF; slice alone 262.5 ps at SS; slice clock pins 228.5 to 235.9 ps at SS | `release-c1acdbd` flat and own checks | met at SS and FF |
+| skew | at most 100 ps over the chip | flat over the chip: 77.6 ps at SS over 56,607 sinks, 68.3 ps at FF; slice alone 67.2 ps at SS and 43.1 ps at FF | `release-c1acdbd` flat and own checks | met at SS and FF |
+| static IR drop | 3% a rail, shared as 1% slice and 2% top | slice 0.52% on VDD and 0.51% on VSS; top 1.65% on VDD and 1.82% on VSS with each slice drawing its own run's 68.57 mW; 2.17% and 2.33% for both levels together | `release-c1acdbd` | met |
+| slice cells | planned 24,000, limit 48,000 (synthesis may hold 1.5 times) | 69,396 synthesized and 74,946 routed with the RTL of 7fe4518; sign-off's size check counts 64,323 logic cells, buffers and ties aside, against the 72,000 it allows | `release-c1acdbd` | open (planned size corrected in doc/plan.rst) |
+| top cells | planned 16,000, limit 32,000 | 28,093 routed | `release-c1acdbd` | met |
+| slice outline | 220.32 x 110.16 um (23,790 to 24,760 um2) at 52% utilization | 24,270.5 um2 | `release-c1acdbd` | met |
+| top outline | at most 296,000 um2, two rows of four slices, channels at most 12 um | 931.8 x 313.2 um (291,847 um2), 9.94 um channels | `release-c1acdbd` | met (larger than the planned 700 x 250 um) |
+| SLVT share | at most 25% of cells | slice 21.5%, top 13.4% | `release-c1acdbd` own checks | met |
+| routing layers | slice M1-M6, top M1-M7 | slice M1 to M6 (`make check-layers`), top M1 to M7 (wire on M7, none on M8 and M9 but the grid; `make top-check`) | `release-c1acdbd` own checks | met |
+| mutants caught | 85% of 30 (26), 70% of 20 in control (14) | top 26 of 30 and 18 of 20 (survivors 8, 10, 13, 20 and 92, 109); slice 28 of 30 and 19 of 20 (survivors 18, 21 and 105) | `release-c1acdbd` | met, with survivors listed |
+| coverage | 90% of lines and branches | top 99.1% and 96.9%; slice 99.2% and 97.4% | `release-c1acdbd` | met |
+| withdrawn macro fakeregfile_128x64 | in no netlist or DEF | 0 in each of the twelve files: synthesized, placed, final and hand-off netlists and DEFs of both levels (runs/release-c1acdbd.rst) | `release-c1acdbd` | met |
 
-## Repairs after release 1.0
+## Repairs after release 1.0 (in release 1.1)
 
 These went into the RTL and the checks after release 1.0, each with a bench test that fails on the
 release's RTL and passes now (doc/design_review.rst, R4-1 to R4-8):
@@ -99,41 +100,39 @@ withdrawn macro, the flows of both levels from synthesis to GDS with their repai
 routed database, scan through all eight slice chains and the nine top chains, the own checks
 (floorplan, supply, insertion and skew, SLVT share, layers, channels, the 80 SRAMs), flat timing of
 both levels with the chip's insertion and skew, the hand-off views of both levels, and sign-off:
-SIGNOFF PASS at both levels in the release runs of `release-7659d53`.
+SIGNOFF PASS at both levels in `make signoff` and in the release runs of `release-c1acdbd`
+(release 1.1), as in `release-7659d53` (release 1.0) before it.
 
 The top's last open check was slew. The routed top had 67 pins over the limit before repair, and
 six of them, at the far end of long wires from strong drivers, stayed through three rounds of
 repair_design because its own estimate read them under the limit. The repair rounds now put a
 repeater halfway along each net whose extracted slew is still over the limit (ac03a56), and
-sign-off reads no pin over the limit at any corner (`top-route-ac03a56`, `release-7659d53`).
+sign-off reads no pin over the limit at any corner (`top-route-ac03a56`, `release-c1acdbd`).
 
-The withdrawn macro is in none of the twelve netlists and DEFs of the release build. The check's
-output from `make signoff`:
+The withdrawn macro is in none of the twelve netlists and DEFs of the release 1.1 build. The
+check's output from its `make signoff`:
 
 ```
 ok   build/adm_slice/synth/orfs/results/asap7/adm_slice/base/1_2_yosys.v: 0 x fakeregfile_128x64 (68 modules)
 ok   build/adm_slice/synth/1_synth.v: 0 x fakeregfile_128x64 (68 modules)
-ok   build/adm_slice/place/3_place.def: 0 x fakeregfile_128x64 (71305 components)
+ok   build/adm_slice/place/3_place.def: 0 x fakeregfile_128x64 (72713 components)
 ok   build/adm_slice/final/6_final.v: 0 x fakeregfile_128x64 (1 modules)
-ok   build/adm_slice/final/6_final.def: 0 x fakeregfile_128x64 (395012 components)
+ok   build/adm_slice/final/6_final.def: 0 x fakeregfile_128x64 (390037 components)
 ok   build/handoff/adm_slice/adm_slice.v: 0 x fakeregfile_128x64 (1 modules)
 ok   build/adm_top/synth/orfs/results/asap7/adm_top/base/1_2_yosys.v: 0 x fakeregfile_128x64 (22 modules)
 ok   build/adm_top/synth/1_synth.v: 0 x fakeregfile_128x64 (22 modules)
-ok   build/adm_top/place/3_place.def: 0 x fakeregfile_128x64 (33179 components)
+ok   build/adm_top/place/3_place.def: 0 x fakeregfile_128x64 (32477 components)
 ok   build/adm_top/final/6_final.v: 0 x fakeregfile_128x64 (1 modules)
-ok   build/adm_top/final/6_final.def: 0 x fakeregfile_128x64 (323766 components)
+ok   build/adm_top/final/6_final.def: 0 x fakeregfile_128x64 (323219 components)
 ok   build/handoff/adm_top/adm_top.v: 0 x fakeregfile_128x64 (1 modules)
 check_withdrawn_macro: 12 files, 0 failed
 ```
 
-Open for the design on main: its sign-off, the `make signoff` from a clean checkout in progress
-(above), and `signoff run --release` at both levels on that build.
+Open, each listed in signoff/pending as a note against the plan (no check of the sign-off command
+reads them):
 
-Open since release 1.0, each listed in signoff/pending as a note against the plan (no check of the
-sign-off command reads them):
-
-- The slice's size against the plan: 69,396 cells synthesized with the RTL on main (67,928 in
-  release 1.0) against the planned 24,000. The plan was corrected to the measured size; the
+- The slice's size against the plan: 69,396 cells synthesized with the RTL of release 1.1 (67,928
+  in release 1.0) against the planned 24,000. The plan was corrected to the measured size; the
   specification's cell figures are estimates.
 - The top's die against the plan: 931.8 x 313.2 um against the planned 700 x 250 um, within the
   specification's 296,000 um2.
